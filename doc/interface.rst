@@ -130,7 +130,8 @@ demodulator. Beats may arrive in every cycle or with any gaps. The nominal
 rate is 64/7 MS/s, one beat in 14 cycles.
 
 A window starts with a beat that has ``s_axis_tuser`` = 1 while no window is
-being captured. The window is that beat (sample 0) and the next 2,047 beats.
+being captured. A dropped or ignored window is not captured, so a beat with
+``s_axis_tuser`` = 1 inside its span starts a window again. The window is that beat (sample 0) and the next 2,047 beats.
 ``s_axis_tuser`` on a beat inside a window is ignored. Beats outside windows
 are accepted and discarded.
 
@@ -192,7 +193,9 @@ processing of the window ends at once.
       C_t[d] = sum over m = 0..2047 of y_t[(m + d) mod 2048] * c_t[m]
 
    where ``y_t = x`` in revision A. The I and Q parts are computed
-   separately and exactly, and each fits 27 bits signed.
+   separately in 27-bit two's complement. The sum lies in [-2^26, 2^26],
+   so it is exact except for +2^26 (every sample -32,768 against every
+   chip -1), which wraps to -2^26 and gives the same power.
 
 2. The power of each delay is::
 
