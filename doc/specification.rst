@@ -254,9 +254,6 @@ back with the same multiplier. ``s_axis_tready`` is a register, 0 in reset and
    * - ``window_ready``
      - ``u_ctrl``
      - Level. A complete window waits.
-   * - ``window_started``
-     - ``u_ctrl``
-     - Pulse. A window capture began.
    * - ``window_dropped``
      - ``u_ctrl``
      - Pulse. A window started with no free half.

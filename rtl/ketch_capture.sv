@@ -17,7 +17,6 @@ module ketch_capture
   input  logic        window_take,
   input  logic        window_release,
   output logic        window_ready,
-  output logic        window_started,
   output logic        window_dropped,
   output logic [11:0] active_number,
 
@@ -87,7 +86,6 @@ module ketch_capture
   logic [31:0] pair_low_q;
   logic [11:0] window_count_q;
   logic [11:0] half_number_q [2];
-  logic        window_started_q;
   logic        window_dropped_q;
 
   logic        filling;
@@ -119,7 +117,6 @@ module ketch_capture
       active_half_q    <= 1'b0;
       fill_index_q     <= '0;
       window_count_q   <= '0;
-      window_started_q <= 1'b0;
       window_dropped_q <= 1'b0;
     end else begin
       for (int h = 0; h < 2; h++) begin
@@ -157,7 +154,6 @@ module ketch_capture
       if (take_valid)
         active_half_q <= take_half_q;
 
-      window_started_q <= capture_start;
       window_dropped_q <= window_start & capture_enable & ~free_found;
     end
   end
@@ -170,7 +166,6 @@ module ketch_capture
   end
 
   assign window_ready   = (half_state_q[0] == HALF_COMPLETE) | (half_state_q[1] == HALF_COMPLETE);
-  assign window_started = window_started_q;
   assign window_dropped = window_dropped_q;
   assign active_number  = half_number_q[active_half_q];
 

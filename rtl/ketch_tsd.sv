@@ -89,7 +89,6 @@ module ketch_tsd #(
   logic                 window_take;
   logic                 window_release;
   logic                 window_ready;
-  logic                 window_started;
   logic                 window_dropped;
   logic [11:0]          active_number;
   logic                 stream_restart;
@@ -163,7 +162,6 @@ module ketch_tsd #(
     .window_take       (window_take),
     .window_release    (window_release),
     .window_ready      (window_ready),
-    .window_started    (window_started),
     .window_dropped    (window_dropped),
     .active_number     (active_number),
     .stream_restart    (stream_restart),

@@ -1,0 +1,82 @@
+DESIGN_JSON ?= design.json
+PARAMETERS ?=
+
+BUILD_DIR := build
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_DIR := $(BUILD_DIR)/flow
+PYTHON ?= python3
+
+export FLOW_DIR
+export NETLIST := $(SYNTH_DIR)/ketch_tsd.v
+
+include tools/tools.mk
+
+FUNC_SDC := constraints/ketch_tsd_func.sdc
+SHIFT_SDC := constraints/ketch_tsd_shift.sdc
+FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk Makefile
+
+.PHONY: all flow synth floorplan pdn place picture report check early clean-flow
+
+all: flow
+
+flow: place picture report check
+
+# STAGES
+# A stage runs again only when the content of its inputs changes. Each stage keeps the checksum of its inputs
+# beside its outputs, and a later stage counts that checksum among its own inputs.
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@set -e; \
+	sum=$$( { echo "$(SYNTH_TOOL_VERSION) $(LAYOUT_TOOL_VERSION) $(PARAMETERS) $(THREADS)"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_DIR)/$(1).sum ] && [ -f $(3) ] && [ "$$(cat $(FLOW_DIR)/$(1).sum)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).sum; \
+	  echo "$(1): running"; \
+	  $(4); \
+	  echo $$sum > $(FLOW_DIR)/$(1).sum; \
+	fi
+endef
+
+$(SYNTH_DIR)/files.f: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@$(PYTHON) -c "import json, sys; sys.stdout.write(''.join(f + '\n' for f in json.load(open('$(DESIGN_JSON)'))['files']))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(SYNTH_DIR)/files.f
+	@mkdir -p $(FLOW_DIR)
+	$(call stage,1_synth,$(SYNTH_DIR)/files.f $$(cat $(SYNTH_DIR)/files.f) tools/synth.tcl $(FUNC_SDC),$(NETLIST),\
+	  $(call SYNTH_RUN,$(SYNTH_DIR),$(SYNTH_DIR)/files.f,ketch_tsd,$(PARAMETERS)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; cat $(SYNTH_DIR)/cell_counts.txt)
+
+floorplan: synth
+	$(call stage,2_floorplan,$(FLOW_DIR)/1_synth.sum $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl,$(FLOW_DIR)/2_floorplan.odb,\
+	  $(call LAYOUT_RUN,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log) > /dev/null)
+
+pdn: floorplan
+	$(call stage,3_pdn,$(FLOW_DIR)/2_floorplan.sum $(FLOW_SETUP) flow/pdn.tcl,$(FLOW_DIR)/3_pdn.odb,\
+	  $(call LAYOUT_RUN,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log) > /dev/null)
+
+place: pdn
+	$(call stage,4_place,$(FLOW_DIR)/3_pdn.sum $(FLOW_SETUP) flow/place.tcl $(HOOK_PLACE),$(FLOW_DIR)/4_place.odb,\
+	  $(call LAYOUT_RUN,flow/place.tcl,$(FLOW_DIR)/4_place.log) > /dev/null)
+
+# VIEWS AND CHECKS
+picture: place
+	$(call stage,picture,$(FLOW_DIR)/4_place.sum flow/picture.tcl,$(FLOW_DIR)/placed.png,\
+	  $(call PICTURE_RUN,flow/picture.tcl,$(FLOW_DIR)/picture.log) > /dev/null)
+
+report: place
+	$(PYTHON) scripts/floorplan_report.py --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def | tee $(FLOW_DIR)/floorplan_report.txt
+
+check: place
+	$(PYTHON) scripts/check_floorplan.py --settings flow/ketch_tsd.tcl \
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def
+
+early: place
+	signoff run signoff/ketch_tsd.toml --early $(FLOW_DIR)/4_place.def
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.v
+
+FORCE:

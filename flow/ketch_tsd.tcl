@@ -1,0 +1,50 @@
+# OUTLINE
+# The core is sized from the base netlist after scan insertion (2.805 mm2 of cells at 128 lag engines) at 57%
+# of the area outside the 13 macros (1.9513 mm2):
+#   core = 1.9513 + 2.805 / 0.57 = 6.872 mm2, at 1.5:1 taken as 566 rows by 6693 sites (3212.64 by 2139.48 um).
+# The die adds one row and ten sites of margin on each side for the pins, 3222.24 by 2147.04 um (6.918 mm2),
+# against the specification's 7 mm2.
+set core_rows 566
+set core_sites 6693
+set core_margin_x 4.8
+set core_margin_y 3.78
+set target_utilization 0.57
+
+# MACROS
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set capture_channel 150.0     ;# between the two capture columns
+set macro_halo 2.0
+set control_width 360.0       ;# control zone at the east edge
+set bank_channel_min 110.0    ;# between the banks of one pair
+set channel_density 45.0      ;# partial blockage in macro channels, percent
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# POWER GRID
+# TopMetal1 straps of 5 um at 50.4 um per net feed the Metal1 rails through stacked vias, so that no rail runs
+# more than about 50 um from a feed, also beside a macro. With every net toggling at a quarter of the clock
+# (0.24 W at the slow corner) the static drop on the placed design is 1.1% on VDD and 0.9% on VSS, so 2% is
+# reached near 0.45 W. TopMetal1 then carries under 10 mA a strap against the kit's 75 mA.
+# A Metal5 strap lies centred on a rail of its own net, so that it never blocks the rail stacks of the other net.
+# Its pitch is 26 rows, and the VSS strap lies 13 rows above the VDD strap.
+set rail_width 0.44
+set strap_m5_width 2.0
+set strap_m5_pitch 98.28
+set strap_m5_offset 48.14
+set macro_strap_width 2.0
+set strap_tm1_width 5.0
+set strap_tm1_pitch 50.4
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0.0
+
+# CLOCK TREE
+# The SRAM clock pins are to be reached about 1.0 ns ahead of the register tree. A read then leaves
+# 7.8125 - 0.234 - 6.80 + 1.0 = 1.78 ns for the register's setup and the wire to it, and a register that
+# drives a macro input gives 0.95 x (1.0 + 0.30) = 1.24 ns of hold against the 1.10 ns that the slow
+# corner asks with uncertainty.
+set macro_clock_advance 1.0

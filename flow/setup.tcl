@@ -1,0 +1,68 @@
+set flow_dir $::env(FLOW_DIR)
+source flow/ketch_tsd.tcl
+
+# LIBRARIES
+# Views are those that sign-off reads: the flow platform's LEF and cell Liberty, and the kit's own SRAM
+# Liberty, whose read-data capacitance limit is in the right unit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram_master.lef
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_kit/lib/${sram_master}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_kit/lib/${sram_master}_fast_1p32V_m55C.lib
+
+proc load_netlist {netlist} {
+  read_verilog $netlist
+  link_design ketch_tsd
+}
+
+proc load_stage {name} {
+  read_db $::flow_dir/$name.odb
+}
+
+proc read_constraints {} {
+  read_sdc constraints/ketch_tsd_func.sdc
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::flow_dir/$name.odb
+  write_def $::flow_dir/$name.def
+  write_verilog $::flow_dir/$name.v
+}
+
+# A hook of the layout tool for this stage, if the tool setup names one.
+proc stage_hook {name} {
+  set variable HOOK_[string toupper $name]
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    source $::env($variable)
+  }
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# The SRAM instance of one wrapper, whatever separator synthesis put between the levels.
+proc find_macro {path} {
+  set pattern "^[string map {/ {[./]}} $path]\[./\]u_macro$"
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_macro: $path matches [llength $found] instances of $::sram_master"
+  }
+  return [lindex $found 0]
+}
