@@ -10,12 +10,14 @@ export FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/ketch_tsd.v
 
 include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
 
 FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk Makefile
 
-.PHONY: all flow synth floorplan pdn place picture report check early clean-flow
+.PHONY: all flow synth floorplan pdn place picture report check early clean-flow check-lag-engines check-sram-inputs signoff-function ci
 
 all: flow
 
@@ -78,5 +80,35 @@ early: place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.v
+
+# RTL CHECKS
+RTL_FILES = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module ketch_tsd
+
+# Elaboration must stop at a lag-engine count that does not divide the 512 delays into whole groups.
+check-lag-engines:
+	@mkdir -p $(BUILD_DIR)/lint
+	$(LINT) $(RTL_FILES) tb/models/sg13g2_slgcp_1.sv $(KIT_SRAM_MODELS) > $(BUILD_DIR)/lint/default.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/lint/default.log; echo "FAIL the default LAG_ENGINES does not elaborate"; exit 1; }
+	@for count in 32 128; do \
+	  $(LINT) -GLAG_ENGINES=$$count $(RTL_FILES) tb/models/sg13g2_slgcp_1.sv $(KIT_SRAM_MODELS) > $(BUILD_DIR)/lint/$$count.log 2>&1 \
+	    || { echo "FAIL LAG_ENGINES=$$count does not elaborate"; exit 1; }; done
+	@if $(LINT) -GLAG_ENGINES=96 $(RTL_FILES) tb/models/sg13g2_slgcp_1.sv $(KIT_SRAM_MODELS) > $(BUILD_DIR)/lint/96.log 2>&1; then \
+	  echo "FAIL LAG_ENGINES=96 elaborated"; exit 1; fi
+	@grep -q "ketch_lag_engines_must_be_32_64_or_128" $(BUILD_DIR)/lint/96.log \
+	  || { echo "FAIL LAG_ENGINES=96 failed for another reason"; tail -5 $(BUILD_DIR)/lint/96.log; exit 1; }
+	@echo "PASS LAG_ENGINES 32, 64 and 128 elaborate, 96 stops"
+
+check-sram-inputs: synth
+	$(PYTHON) scripts/check_sram_inputs.py $(NETLIST)
+
+# SIGN-OFF
+signoff-function:
+	signoff run signoff/ketch_tsd.toml --only lock,design,bench,mutants
+
+# The continuous-integration checks, in order of cost.
+ci: check-cases model-test check-lag-engines signoff-function synth check-sram-inputs place report check early
 
 FORCE:

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/ketch_tsd.tcl",
     "sdc": [
-      "constraints/ketch_tsd_func.sdc",
-      "constraints/ketch_tsd_shift.sdc"
+      "constraints/ketch_tsd_func.sdc"
     ]
   },
   "goal": {

@@ -1,11 +1,12 @@
 # OUTLINE
-# The core is sized from the base netlist after scan insertion (2.805 mm2 of cells at 128 lag engines) at 57%
-# of the area outside the 13 macros (1.9513 mm2):
-#   core = 1.9513 + 2.805 / 0.57 = 6.872 mm2, at 1.5:1 taken as 566 rows by 6693 sites (3212.64 by 2139.48 um).
-# The die adds one row and ten sites of margin on each side for the pins, 3222.24 by 2147.04 um (6.918 mm2),
+# The core is sized from the base netlist at 64 lag engines: 1.657 mm2 of cells from synthesis, and 1.946 mm2
+# once its 19,742 flops are scan flops (14.6 um2 more each). At 57% of the area outside the 13 macros
+# (1.9513 mm2):
+#   core = 1.9513 + 1.946 / 0.57 = 5.365 mm2, at 1.5:1 taken as 500 rows by 5913 sites (2838.24 by 1890.00 um).
+# The die adds one row and ten sites of margin on each side for the pins, 2847.84 by 1897.56 um (5.404 mm2),
 # against the specification's 7 mm2.
-set core_rows 566
-set core_sites 6693
+set core_rows 500
+set core_sites 5913
 set core_margin_x 4.8
 set core_margin_y 3.78
 set target_utilization 0.57
@@ -15,7 +16,8 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set capture_channel 150.0     ;# between the two capture columns
 set macro_halo 2.0
 set control_width 360.0       ;# control zone at the east edge
-set bank_channel_min 110.0    ;# between the banks of one pair
+# Four pairs of 2 x 191.34 um with channels of 80 um or more fit the 1890 um core in one column.
+set bank_channel_min 80.0     ;# between the banks of one pair
 set channel_density 45.0      ;# partial blockage in macro channels, percent
 
 # ROUTING

@@ -1,6 +1,6 @@
 // Transmitter signature detector top level.
 module ketch_tsd #(
-  parameter int LAG_ENGINES = 128
+  parameter int LAG_ENGINES = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
