@@ -17,11 +17,11 @@ FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk Makefile
 
-.PHONY: all flow synth floorplan pdn place picture report check early clean-flow check-lag-engines check-sram-inputs signoff-function ci
+.PHONY: all flow synth floorplan pdn place cts route eco final gds views picture report check early clean-flow check-lag-engines check-sram-inputs signoff-function ci
 
 all: flow
 
-flow: place picture report check
+flow: gds views picture report check
 
 # STAGES
 # A stage runs again only when the content of its inputs changes. Each stage keeps the checksum of its inputs
@@ -60,8 +60,46 @@ pdn: floorplan
 	  $(call LAYOUT_RUN,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log) > /dev/null)
 
 place: pdn
-	$(call stage,4_place,$(FLOW_DIR)/3_pdn.sum $(FLOW_SETUP) flow/place.tcl $(HOOK_PLACE),$(FLOW_DIR)/4_place.odb,\
+	$(call stage,4_place,$(FLOW_DIR)/3_pdn.sum $(FLOW_SETUP) flow/place.tcl flow/stitch.tcl $(HOOK_PLACE),$(FLOW_DIR)/4_place.odb,\
 	  $(call LAYOUT_RUN,flow/place.tcl,$(FLOW_DIR)/4_place.log) > /dev/null)
+
+cts: place
+	$(call stage,5_cts,$(FLOW_DIR)/4_place.sum $(FLOW_SETUP) flow/clock.tcl $(HOOK_CTS),$(FLOW_DIR)/5_cts.odb,\
+	  $(call LAYOUT_RUN,flow/clock.tcl,$(FLOW_DIR)/5_cts.log) > /dev/null)
+
+route: cts
+	$(call stage,6_route,$(FLOW_DIR)/5_cts.sum $(FLOW_SETUP) flow/route.tcl $(HOOK_ROUTE),$(FLOW_DIR)/6_route.odb,\
+	  $(call LAYOUT_RUN,flow/route.tcl,$(FLOW_DIR)/6_route.log) > /dev/null)
+
+eco: route
+	$(call stage,7_eco,$(FLOW_DIR)/6_route.sum $(FLOW_SETUP) flow/eco.tcl $(HOOK_ECO),$(FLOW_DIR)/7_eco.odb,\
+	  $(call LAYOUT_RUN,flow/eco.tcl,$(FLOW_DIR)/7_eco.log) > /dev/null)
+
+final: eco
+	$(call stage,8_final,$(FLOW_DIR)/7_eco.sum $(FLOW_SETUP) flow/final.tcl $(HOOK_FINAL),$(FLOW_DIR)/8_final.odb,\
+	  $(call LAYOUT_RUN,flow/final.tcl,$(FLOW_DIR)/8_final.log) > /dev/null)
+
+# HAND-OFF VIEWS
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+FLOW_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+gds: final
+	$(call stage,gds,$(FLOW_DIR)/8_final.sum scripts/write_gds.py,$(FLOW_DIR)/ketch_tsd.gds,\
+	  $(KLAYOUT_PYTHON) scripts/write_gds.py --def $(FLOW_DIR)/8_final.def $(addprefix --lef ,$(FLOW_LEF)) \
+	    $(addprefix --gds ,$(KIT_GDS)) --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --out $(FLOW_DIR)/ketch_tsd.gds)
+
+# Each corner and mode is read in a session of its own: timing reports, SPEF and SDC, then the timing models.
+VIEW_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
+views: final
+	$(call stage,views,$(FLOW_DIR)/8_final.sum flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HOOK_TIMING),$(FLOW_DIR)/views/ketch_tsd_fast.lib,\
+	  for run in $(VIEW_RUNS); do \
+	    MODE=$${run%%:*} CORNER=$${run##*:} VIEW=timing $(call LAYOUT_RUN,flow/views.tcl,$(FLOW_DIR)/views_$${run%%:*}_$${run##*:}.log) > /dev/null; done; \
+	  for corner in slow typ fast; do \
+	    MODE=func CORNER=$$corner VIEW=model $(call LAYOUT_RUN,flow/views.tcl,$(FLOW_DIR)/views_model_$$corner.log) > /dev/null; done; \
+	  cat $(FLOW_DIR)/timing_*_*[a-z].rpt)
 
 # VIEWS AND CHECKS
 picture: place

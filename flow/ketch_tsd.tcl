@@ -50,3 +50,16 @@ set setup_margin 0.0
 # drives a macro input gives 0.95 x (1.0 + 0.30) = 1.24 ns of hold against the 1.10 ns that the slow
 # corner asks with uncertainty.
 set macro_clock_advance 1.0
+set macro_advance_tolerance 0.2
+set clock_sinks_per_leaf 8    ;# the kit's fanout limit, on clocks too
+
+# TIMING REPAIR
+# Hold into the SRAMs needs a margin, and the same margin covers the scan chains.
+set hold_margin 0.1
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ROUTING
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+

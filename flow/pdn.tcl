@@ -39,14 +39,12 @@ pdngen -reset
 
 # CORE GRID
 # Rails on Metal1 follow the rows and are fed straight from TopMetal1, which also carries the block's supply
-# pins. Metal5 runs east-west over the core and over the macros that stand flat.
+# pins. The core has no Metal5 straps. Tied down to the rail below it, a strap stacks vias on Metal2 to Metal4
+# along its whole length, which no vertical route can cross, and untied it feeds nothing.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $tm1_offset
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # FLAT MACROS
 # Metal5 straps at a seventh of the core pitch cross the short supply pin pieces near the pin edge too, and

@@ -81,6 +81,9 @@ foreach register $read_registers {
   $register setPlacementStatus PLACED
 }
 
+# SCAN CHAINS
+source flow/stitch.tcl
+
 # The legalizer takes a partial blockage as a full one and would empty the macro channels, so the channel
 # blockages go once global placement has spread the cells.
 foreach blockage [[block] getBlockages] {

@@ -30,10 +30,24 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
 }
 
+# Both modes' paths are timed together: scan_en and test_mode are left free.
+proc release_scan_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
   write_verilog $::flow_dir/$name.v
+}
+
+# Options of the layout tool for one command, beyond OpenROAD's own, if the tool setup names them.
+proc tool_options {name} {
+  set variable [string toupper $name]_OPTIONS
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return {}
 }
 
 # A hook of the layout tool for this stage, if the tool setup names one.

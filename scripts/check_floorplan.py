@@ -16,6 +16,9 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+SCAN_CHAINS = 32
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"[./]stage1\$")
+CLOCK_GATE_MASTER = re.compile(r"^sg13g2_s?lgcp_")
 
 # Edge that each macro's pins must face: the capture columns face each other, the replica faces the array
 # below it, and each bank pair faces its own channel.
@@ -193,30 +196,99 @@ def check_scan(check, design):
     unrooted = [net for net in enable_nets - {None} if source(net) != ("PIN", "scan_en")]
     check.expect(not unrooted, f"scan: {len(unrooted)} scan-enable nets do not come from scan_en, first {unrooted[:3]}")
 
-    # Chains: until they are stitched each scan input holds the flop's own output. Once one is stitched, every
-    # scan_in[i] must reach scan_out[i] through scan inputs alone.
+    # Chains: every scan_in[i] must reach scan_out[i] through scan inputs alone, and every scan flop must lie on
+    # one chain.
     previous = {name: source(pins_of.get((name, "SCD"))) for name in flops}
     own = [name for name, driver in previous.items() if driver[0] == name]
+    check.expect(len(own) < len(flops), f"scan: chains not stitched ({len(flops)} scan flops hold their own output)")
     if len(own) == len(flops):
-        print(f"note: scan chains not stitched yet ({len(flops)} scan flops hold their own output)")
         return
     following = {}
     for name, driver in previous.items():
         following.setdefault(driver, []).append(name)
     reached = set()
-    for index in range(32):
+    chains = {}
+    for index in range(SCAN_CHAINS):
         current = ("PIN", f"scan_in[{index}]")
-        steps = 0
+        order = []
         while following.get(current):
             name = following[current][0]
             if name in reached:
                 break
             reached.add(name)
+            order.append(name)
             current = (name, "Q")
-            steps += 1
         ends = [port for port in design["pins"] if port == f"scan_out[{index}]" and source(design["pins"][port]["net"]) == current]
-        check.expect(bool(ends) and steps > 0, f"scan: chain {index} does not run from scan_in[{index}] to scan_out[{index}] ({steps} flops)")
+        check.expect(bool(ends) and order, f"scan: chain {index} does not run from scan_in[{index}] to scan_out[{index}] ({len(order)} flops)")
+        chains[index] = order
     check.expect(len(reached) == len(flops), f"scan: {len(flops) - len(reached)} scan flops on no chain")
+
+    # Each chain stays in one clock domain, and none ends on a synchronizer's first stage.
+    domain_of = clock_domains(design, flops)
+    for index, order in chains.items():
+        if not order:
+            continue
+        domains = {domain_of[name] for name in order}
+        check.expect(len(domains) == 1 and None not in domains, f"scan: chain {index} spans clock domains {sorted(str(domain) for domain in domains)}")
+        check.expect(not SYNCHRONIZER_FIRST_STAGE.search(order[-1]), f"scan: chain {index} ends on the synchronizer stage {order[-1]}")
+    lengths = [len(order) for order in chains.values()]
+    if lengths and min(lengths) > 0:
+        check.expect(max(lengths) <= 2 * min(lengths), f"scan: chain lengths from {min(lengths)} to {max(lengths)}")
+    return chains, domain_of
+
+
+def clock_domains(design, flops):
+    """Clock port of each flop, traced from its clock pin back through buffers, inverters and clock gates."""
+    pins = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                drivers.setdefault(net, ("PIN", pin))
+                continue
+            pins[(instance, pin)] = net
+            if pin in OUTPUT_PINS:
+                drivers[net] = (instance, pin)
+    domains = {}
+    for name in flops:
+        net = pins.get((name, "CLK"))
+        domain = None
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            if driver[0] == "PIN":
+                domain = driver[1]
+                break
+            master = design["components"][driver[0]]["master"]
+            if CLOCK_GATE_MASTER.match(master):
+                net = pins.get((driver[0], "CLK"))
+            elif report.PASS_THROUGH_MASTER.match(master):
+                net = pins.get((driver[0], "A"))
+            else:
+                break
+        domains[name] = domain
+    return domains
+
+
+def check_chain_list(check, path, chains, domain_of):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise report.InputError(f"chain list: {error}")
+    if not lines or lines[0].split() != ["chain", "domain", "length", "first", "last"]:
+        raise report.InputError(f"chain list {path}: no header line")
+    listed = {}
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if len(words) != 5 or not words[0].isdigit() or not words[2].isdigit():
+            raise report.InputError(f"chain list {path}: line {number} unreadable: {line!r}")
+        listed[int(words[0])] = words
+    check.expect(sorted(listed) == list(range(SCAN_CHAINS)), f"chain list: chains {sorted(listed)}, expected 0 to {SCAN_CHAINS - 1}")
+    for index, words in listed.items():
+        order = chains.get(index) or []
+        found = [str(index), domain_of.get(order[0]) if order else "-", str(len(order)), order[0] if order else "-", order[-1] if order else "-"]
+        check.expect(words == found, f"chain list: chain {index} listed as {' '.join(words)}, layout has {' '.join(str(word) for word in found)}")
 
 
 def parse_arguments(argv):
@@ -224,6 +296,7 @@ def parse_arguments(argv):
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--floorplan", required=True, help="floorplan DEF, with the base netlist and the channel blockages")
     parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--chains", help="scan chain list of the stitching, held to the chains traced in the placed DEF")
     parser.add_argument("--lef", action="append", help="cell and macro LEF; default the kit's")
     return parser.parse_args(argv)
 
@@ -239,7 +312,11 @@ def main(argv):
         check_settings(check, settings)
         check_floorplan(check, floorplan, report.figures(floorplan, lef))
         check_placed(check, placed, report.figures(placed, lef), float(settings["macro_halo"]))
-        check_scan(check, placed)
+        traced = check_scan(check, placed)
+        if arguments.chains:
+            if traced is None:
+                raise report.InputError("chain list given, but the placed DEF has no stitched chains")
+            check_chain_list(check, arguments.chains, *traced)
     except (report.InputError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2
