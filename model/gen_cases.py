@@ -410,7 +410,8 @@ CASES = {
 def acc_entries(case, model):
     entries = []
     for t in case.acc_transmitters:
-        delays = set(range(0, km.DELAYS, 32))
+        # A stride of 5 reaches every bank, both halves of a word and every word bit of the delay.
+        delays = set(range(0, km.DELAYS, 5))
         for paths in case.paths:
             delays.update(delay for delay, _, _ in paths.get(t, []))
         for delay in sorted(delays):
