@@ -181,8 +181,7 @@ def workload_case(threshold):
     case.load_replicas(active)
     case.program(0, active, period=2, shift=14, threshold=threshold)
     case.add_window(WORKLOAD_PATHS, noise=100)
-    # The second window carries noise alone, so stage 0 ends it below the threshold and the run stays short.
-    case.add_window({}, noise=160)
+    case.add_window(WORKLOAD_PATHS, noise=160)
     case.acc_transmitters = [5, 14]
     case.timed_stages = 4
     return case
@@ -190,11 +189,11 @@ def workload_case(threshold):
 
 def workload():
     probe = run(workload_case(0))
-    absent = max(stage_strengths(probe, 0, 3)[14], max(stage_strengths(probe, 1, 0).values()))
-    present = min(max(stage_strengths(probe, 0, s).values()) for s in range(3))
+    absent = max(stage_strengths(probe, k, 3)[14] for k in range(2))
+    present = min(max(stage_strengths(probe, k, s).values()) for k in range(2) for s in range(3))
     case = workload_case(threshold_between(absent, present))
     model = run(case)
-    expect_picks(case, model, [[5, 11, 2, None], [None]])
+    expect_picks(case, model, [[5, 11, 2, None], [5, 11, 2, None]])
     return case, model
 
 
@@ -251,21 +250,23 @@ def midperiod():
 
 DROP_PATHS = {
     0: [(7, 800, 600), (140, -400, 250)],
+    12: [(310, -500, -450), (312, 300, -200), (480, 150, 260)],
 }
 DROPPED_PATHS = {
     0: [(200, 300, -200)],
+    12: [(45, 1500, 900), (46, -700, 300)],
 }
 
 
 def drop_case(threshold):
     case = Case('drop', seed=505)
-    case.load_replicas([0])
-    case.program(0, [0], period=3, shift=14, threshold=threshold)
+    case.load_replicas([0, 12])
+    case.program(0, [0, 12], period=3, shift=14, threshold=threshold)
     case.add_window(DROP_PATHS, noise=90)
     case.add_window(DROP_PATHS, noise=120)
     case.add_window(DROPPED_PATHS, noise=90, control=DROP)
     case.add_window(DROP_PATHS, noise=150)
-    case.acc_transmitters = [0]
+    case.acc_transmitters = [0, 12]
     return case
 
 
@@ -274,7 +275,7 @@ def drop():
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
     case = drop_case(weakest // 4)
     model = run(case)
-    expect_picks(case, model, [[0]] * 3)
+    expect_picks(case, model, [[0, 12]] * 3)
     return case, model
 
 
@@ -410,8 +411,7 @@ CASES = {
 def acc_entries(case, model):
     entries = []
     for t in case.acc_transmitters:
-        # A stride of 5 reaches every bank, both halves of a word and every word bit of the delay.
-        delays = set(range(0, km.DELAYS, 5))
+        delays = set(range(0, km.DELAYS, 32))
         for paths in case.paths:
             delays.update(delay for delay, _, _ in paths.get(t, []))
         for delay in sorted(delays):

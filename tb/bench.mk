@@ -1,0 +1,49 @@
+DESIGN_JSON ?= design.json
+PYTHON ?= python3
+BENCH_DIR := build/bench
+BENCH_OBJ := $(BENCH_DIR)/obj
+BENCH_BIN := $(BENCH_OBJ)/Vketch_tsd_tb
+BENCH_JOBS ?= 4
+BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_MODELS := tb/models/sg13g2_slgcp_1.sv
+
+# Runs, sources and the first clock's period all come from the design description.
+bench_json = $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))" || echo BENCH_JSON_ERROR)
+BENCH_TOP = $(call bench_json,d['bench']['top'])
+BENCH_SOURCES = $(call bench_json,' '.join(d['files'] + d['bench']['files']))
+BENCH_PERIOD = $(call bench_json,d['clocks'][0]['period_ns'])
+
+.PHONY: bench bench-build bench-run
+
+bench-build:
+	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) missing"; exit 1; }
+	@case "$(BENCH_TOP) $(BENCH_SOURCES)" in *BENCH_JSON_ERROR*) echo "bench: $(DESIGN_JSON) unreadable"; exit 1;; esac
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top-module $(BENCH_TOP) --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_OBJ) -o Vketch_tsd_tb \
+	  $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_SRAM_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# One run: make bench-run RUN="+case=single"
+bench-run: bench-build
+	$(BENCH_BIN) +verilator+quiet $(RUN) +period_ns=$(BENCH_PERIOD)
+
+# Every run of the design description; a run passes when its last line is BENCH PASS.
+bench: bench-build
+	@$(PYTHON) -c "import json; [print(p) for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "bench: no runs in $(DESIGN_JSON)"; exit 1; }
+	@failed=0; total_start=$$(date +%s.%N); \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_-]/_/g'); \
+	  log=$(BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +verilator+quiet $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf "PASS  %-32s %6.1f s\n" "$$run" $$seconds; \
+	  else \
+	    printf "FAIL  %-32s %6.1f s  (%s)\n" "$$run" $$seconds $$log; grep -m 5 "BENCH FAIL\|Error" $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf "all runs %.1f s, %d failed\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
+	test $$failed -eq 0
