@@ -69,3 +69,23 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - not run
      - 2.035 (scan)
      - ``placement_64.rst``
+   * - bench and mutants on the RTL
+     - 64
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_mutants.rst``
+   * - first routing
+     - 64
+     - GDS
+     - +0.652
+     - 0
+     - -0.339
+     - 0 after removing core Metal5 straps
+     - 0
+     - not recorded
+     - ``routing_first.rst``
