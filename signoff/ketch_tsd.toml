@@ -22,6 +22,14 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each released through its own synchronizer"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The stitched chains are idle in functional mode; their ports keep a fifth of the core period outside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.5625]
+output_ns = [0.0, 1.5625]
+
 # PORTS IN SCAN SHIFT
 # In shift every port is timed against the 40 ns clock, with a fifth of the period outside the block each way.
 [[timing.port]]
