@@ -49,14 +49,23 @@ set_output_delay {*}$apb_outside -max 8.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# The chains are idle in this mode. Their ports get the core clock and a fifth of its period, so that a stitched
-# chain has no unconstrained end.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 1.5625 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max 1.5625 $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+# The chains are idle in this mode. Each port gets its chain's clock and a fifth of the core period, so that a
+# stitched chain has no unconstrained end. The APB domain's chain is the last one.
+set apb_chain 31
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 1.5625 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max 1.5625 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb_outside -max 1.5625 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -max 1.5625 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 
 # CLOCK DOMAIN CROSSINGS
 # clk and pclk are asynchronous. Held data, Gray counts and synchronizer inputs must settle within one core period,

@@ -24,20 +24,26 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # SCAN PORTS
-# Each chain stays in one clock domain, and a scan port may serve either, so it gets both clocks.
+# Each chain stays in one clock domain. The APB domain's chain is the last one, and the core domain's chains take
+# the others.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 8.0 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_input_delay {*}$apb_outside -max 8.0 -add_delay $scan_inputs
-set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$core_outside -max 8.0 $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
-set_output_delay {*}$apb_outside -max 8.0 -add_delay $scan_outputs
-set_output_delay {*}$apb_outside -min 0.0 -add_delay $scan_outputs
+set apb_chain 31
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 8.0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max 8.0 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb_outside -max 8.0 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -max 8.0 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 
 # FUNCTIONAL PORTS
 # The tester holds the functional ports during shift. They keep a fifth of the shift period against their own
@@ -55,18 +61,7 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 8.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# CLOCK DOMAIN CROSSINGS
-# The chains never cross between clk and pclk, and the functional crossings carry no shift data. They keep the
-# functional bound of 7.8125 ns without clock latency, and no hold check.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The receiving synchronizer resolves any arrival time, so hold between the domains has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# ASYNCHRONOUS RESETS
-# With test_mode high the reset pins drive every register's reset directly. The tester holds them during shift,
-# so they are bounded by one shift period without clock latency, and have no hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The tester holds the resets for the whole shift, so there is no edge to hold against.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# RESETS
+# The tester holds both resets inactive for the whole shift. The chains never cross between clk and pclk, and
+# with scan_en high no functional crossing carries data, so this mode needs no exception.
+set_case_analysis 1 [get_ports {rst_n presetn}]

@@ -297,7 +297,9 @@ Registers
 
 The register port is APB3 on ``pclk``. Addresses are byte addresses of
 32-bit registers, and ``apb_paddr[1:0]`` is ignored. Every transfer takes at
-least one wait state. ``apb_pslverr`` is 1 for an unmapped address, a write
+least one wait state. A transfer starts on the registered ``apb_psel``, so
+``apb_penable`` is not read; a compliant master holds it high by the time
+``apb_pready`` rises. ``apb_pslverr`` is 1 for an unmapped address, a write
 to a read-only register, and the refused accesses described below; a refused
 access changes nothing. Reads of unmapped addresses return 0.
 

@@ -739,18 +739,38 @@ Outline
 ~~~~~~~
 
 We define utilization as standard-cell area over core area less macro area.
-Each macro is 784.48 x 191.34 um = 0.150 mm2, so the 13 macros take 1.95 mm2.
-At 57% the estimated 2.5 mm2 of cells give::
+Each macro is 784.48 x 191.34 um = 0.150 mm2, so the 13 macros take
+1.9513 mm2. The outline was fixed at RTL freeze from the base netlist at 64
+lag engines, the accepted count that comes nearest the estimate of 105,000
+cells (trial synthesis gave 71,739 cells at 32 engines, 90,904 at 64 and
+128,500 at 128). Synthesis gives 1.657 mm2 of cells, and the 19,742 flops add
+14.6 um2 each as scan flops, 1.946 mm2 in all. At 57%::
 
-   core = 1.95 + 2.5 / 0.57 = 6.34 mm2
+   core = 1.9513 + 1.946 / 0.57 = 5.365 mm2
 
-which at about 1.5:1 is a provisional core of about 3.10 x 2.05 mm
-(6.36 mm2). The core is fixed from the frozen base netlist at RTL freeze, and
-the die must stay within 7 mm2. A 7 mm2 die at 1.5:1 with 20 um around the
-core allows a core of about 6.79 mm2, so the frozen netlist may come out up to
-about 10% above the estimate before this bound is reached. Revision B adds
-about 8% of logic, 2.70 mm2 in the same core, which places at about 61%, in
-line with the 62% of the Ketch-TSD block implementation specification.
+At 1.5:1 this is taken as 500 rows of 5,913 sites, a core of
+2,838.24 x 1,890.00 um (5.364 mm2). The die adds one row and ten sites on
+each side for the pins:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2,838.24 x 1,890.00 um
+   * - Die
+     - 2,847.84 x 1,897.56 um
+   * - Aspect ratio
+     - 1.50
+   * - Die area
+     - 5.404 mm2 (within 7 mm2)
+   * - Utilization of the base netlist with scan flops
+     - 57%
+
+Revision B adds about 8% of logic in the same core. Its trial synthesis gave
+100,014 cells, which place at 62.5%, in line with the 62% of the Ketch-TSD
+block implementation specification.
 
 Regions
 ~~~~~~~
@@ -769,10 +789,10 @@ Regions
    south +-----------------+--clk, resets, scan------+-acc7---------+---------+
 
 - **Capture strip (west).** The four capture macros are turned upright (R90 or
-  R270) in two columns that face each other across a logic channel of about
+  R270) in two columns that face each other across a logic channel of
   150 um, so the strip is 2 x 191.34 + 150 = 533 um wide. Each column has one
-  macro near the north edge and one near the south edge, which takes
-  2 x 784.48 = 1,569 um of the 2,050 um height. The gap of about 480 um at
+  macro at the north edge and one at the south edge, which takes
+  2 x 784.48 = 1,569 um of the 1,890 um height. The gap of about 320 um at
   mid-height holds the sample pins, the input registers, the exit of the read
   stream and, with the channel, the capture and cancellation logic.
 - **Engine array (centre).** Four rows of L/4 engines. The shift register
@@ -781,16 +801,14 @@ Regions
   sits on the north edge over the array with its pins facing south, and the
   chip broadcast tree starts under it.
 - **Accumulator strip (east of the array, one macro wide).** Four bank pairs
-  stacked north to south. Bank 2k faces bank 2k + 1 across channel k of about
-  110 um, which holds unit k's read-modify-write logic, and squaring unit k
-  sits at the channel's west mouth, level with engine row k. The strip needs
-  4 x (2 x 191.34 + 110) = 1,971 um of height, which fits the 2,050 um core
-  with about 80 um to spare. Below a core height of about 2.0 mm the strip
-  becomes two columns of two pairs.
+  stacked north to south. Bank 2k faces bank 2k + 1 across channel k, which holds unit k's read-modify-write logic, and squaring unit k
+  sits at the channel's west mouth, level with engine row k. At the frozen
+  core height of 1,890 um the four pairs still fit one column, with channels
+  of (1,890 - 4 x 382.68) / 4 = 89 um.
 - **Control zone (east edge).** Tracker, sequencer, report FIFO, APB slave and
-  crossings, about 310 um wide, reached through the channels' east mouths.
+  crossings, 360 um wide, reached through the channels' east mouths.
   Each channel carries its lane's tap bus (about 95 bits) east on Metal3 and
-  Metal5, which have about 260 tracks each across 110 um.
+  Metal5, which have about 210 tracks each across 89 um.
 
 The channels beside the macros get partial placement blockages of about 40 to
 50% density, halos and routing derates from the start, not full blockages. A
@@ -805,7 +823,15 @@ At 57% overall the regions do not fill evenly. The capture and cancellation
 logic goes into the capture strip so that the middle of the core is not
 crowded, and no area is held empty for the derotator.
 
-.. list-table:: Planned density by region (estimate, 3.10 x 2.05 mm core)
+The plan's figures below were estimated at 128 engines in a
+3.10 x 2.05 mm core. At the frozen 64 engines the placed base design (the
+placement record at 64 engines) gave 46.5% in the capture strip, 63.9% in the
+engine array, 37.1% in the accumulator strip and 64.0% in the control zone,
+59.6% over the core, once placement had added its buffers. The accumulator
+strip holds less logic than planned because the squaring units sit at the
+channel mouths on the engine side.
+
+.. list-table:: Planned density by region (estimate at 128 engines, 3.10 x 2.05 mm core)
    :header-rows: 1
 
    * - Region
@@ -850,17 +876,25 @@ middle. Pins are placed by script.
 Power grid
 ----------
 
-Metal1 rails follow the rows. Metal5 straps run east to west over the whole
-core and cross the Metal4 supply pins of the macros placed R0 or MX, whose
-pins run north to south. TopMetal1 straps run north to south and are the
-block's supply pins. TopMetal2 is left to the chip. Signals use Metal1 to
-Metal5.
+Metal1 rails follow the rows. TopMetal1 straps of 5 um at a pitch of
+50.4 um per net run north to south over the whole core, are the block's
+supply pins, and feed the rails through via stacks at every crossing.
+TopMetal2 is left to the chip. Signals use Metal1 to Metal5.
 
-The capture macros are turned upright, so their Metal4 supply pins run east
-to west, parallel to the Metal5 straps, and a strap could miss all strips of
-its net. They get a separate macro grid, with Metal5 straps north to
-south over each macro, tied into the core grid. The grid check must show
-every macro supply pin connected.
+Metal5 carries the macro grids. The macros placed R0 or MX have their Metal4
+supply pins running north to south, and Metal5 straps running east to west
+over each of them cross every pin piece. The capture macros are turned
+upright, so their Metal4 supply pins run east to west. They get Metal5 straps
+running north to south over each macro instead. Every macro strap lies under
+TopMetal1 straps of its own net and is tied up to them. The grid check must
+show every macro supply pin connected.
+
+The core has no Metal5 straps. The first routed layout had east-west Metal5
+straps tied down to the rails, and each strap then stacked vias on Metal2 to
+Metal4 along its whole length. No vertical route could cross those stacks,
+and global routing overflowed by about 72,000 tracks (the first routing
+record). Fed from TopMetal1 alone, a rail is never more than about 25 um from
+a feed, and the drop stays well inside the budget below.
 
 The 3% limit of the Ketch-TSD block implementation specification is the
 block's own static drop, measured from its TopMetal1 pins at the workload's

@@ -56,8 +56,12 @@ foreach inst [[block] getInsts] {
 }
 set flop_total [expr {[llength $flops_of(clk)] + [llength $flops_of(pclk)]}]
 
-# The APB domain gets its share of the chains, at least one.
+# The APB domain gets its share of the chains, at least one. The shift constraints give the last scan port alone
+# to pclk, so a second APB chain must stop the flow here.
 set pclk_chains [expr {max(1, round($scan_chain_count * [llength $flops_of(pclk)] / double($flop_total)))}]
+if {$pclk_chains != 1} {
+  error "stitch: $pclk_chains chains on pclk, and the shift constraints give it only the last scan port"
+}
 set chains_of(pclk) $pclk_chains
 set chains_of(clk) [expr {$scan_chain_count - $pclk_chains}]
 
@@ -111,7 +115,8 @@ foreach domain {clk pclk} {
   }
 }
 
-# Strips from west to east take the chain indices in the order of their scan_in pins from west to east.
+# The core domain's strips from west to east take the chain indices in the order of their scan_in pins from west
+# to east. The APB domain takes the last indices.
 proc pin_x {name} {
   set bterm [[block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -121,11 +126,18 @@ proc pin_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set indices {}
-for {set index 0} {$index < $scan_chain_count} {incr index} {
-  lappend indices [list $index [pin_x "scan_in\[$index\]"]]
+set ordered_strips {}
+set first_index 0
+foreach domain {clk pclk} {
+  set domain_indices {}
+  for {set index $first_index} {$index < $first_index + $chains_of($domain)} {incr index} {
+    lappend domain_indices [list $index [pin_x "scan_in\[$index\]"]]
+  }
+  lappend indices {*}[lsort -integer -index 1 $domain_indices]
+  lappend ordered_strips {*}[lsort -real -index 0 [lsearch -all -inline -index 1 $strips $domain]]
+  incr first_index $chains_of($domain)
 }
-set indices [lsort -integer -index 1 $indices]
-set strips [lsort -real -index 0 $strips]
+set strips $ordered_strips
 
 # STITCH
 proc port_net {name} {
@@ -136,6 +148,12 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [[[block] findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "stitch: test_mode drives nothing"
 }
 
 set chain_lines {}
@@ -151,12 +169,21 @@ foreach strip $strips index_entry $indices {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # The tied driver of scan_out goes, and the port hangs on the last flop's output.
+  # The tied driver of scan_out goes. The port takes the last flop's output through an AND gate with test_mode,
+  # so that it stays 0 in functional operation as the interface states.
   set bterm [[block] findBTerm "scan_out\[$index\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
-  if {$old_net ne "NULL" && $old_net ne $previous} {
+  set last [lindex $order end]
+  set gate [odb::dbInst_create [block] $scan_out_gate_master "scan_out_gate_$index"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create [block] "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated_net
+  $bterm connect $gated_net
+  if {$old_net ne "NULL"} {
     set buffers {}
     foreach iterm [$old_net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -170,6 +197,13 @@ foreach strip $strips index_entry $indices {
   }
   lappend chain_lines [list $index $domain [llength $order] \
     [string map {\\ ""} [[lindex $order 0] getName]] [string map {\\ ""} [[lindex $order end] getName]]]
+}
+
+# Both modes' constraints give the last chain's ports the APB clock.
+foreach line $chain_lines {
+  if {[lindex $line 1] eq "pclk" && [lindex $line 0] != $scan_chain_count - 1} {
+    error "stitch: the pclk chain took index [lindex $line 0], and the constraints expect [expr {$scan_chain_count - 1}]"
+  }
 }
 
 # The chain list names flops as the netlist does, without the escapes of the database.

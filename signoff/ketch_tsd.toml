@@ -15,7 +15,50 @@ sdc = ["constraints/ketch_tsd_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# PORTS THAT ARE NOT READ
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, and a transfer starts on the registered select with at least one wait state, so the enable phase carries nothing"
+
+# SCAN
+# The chains are stitched after placement, so the netlist's scan ports differ from the RTL's tied outputs.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[power]
+workload = "case=workload"
+
 # CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_drop_count.gray", "u_ctrl.u_period_count.gray", "u_ctrl.u_window_count.gray",
+        "u_ctrl.u_period_done_event.toggle", "u_ctrl.u_window_done_event.toggle", "u_ctrl.u_window_dropped_event.toggle",
+        "u_ctrl.u_request_cdc.request", "u_ctrl.u_request_cdc.acknowledge",
+        "u_ctrl.u_settings_cdc.request", "u_ctrl.u_settings_cdc.acknowledge", "u_ctrl.u_sequencer.busy"]
+reason = "Gray-coded counts, event toggles, the four-phase handshakes of the settings and memory crossings, and the busy level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_settings_cdc.held_data"]
+to = ["u_ctrl.u_settings_cdc.destination_data"]
+reason = "settings are held from the request until the acknowledge, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_request_cdc.held_request"]
+to = ["u_ctrl.u_request_cdc.destination_request"]
+reason = "a memory request is held from the request until the acknowledge, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_request_cdc.response"]
+to = ["u_ctrl.u_apb.acc_addr", "u_ctrl.u_apb.apb_prdata", "u_ctrl.u_apb.apb_pslverr", "u_ctrl.u_apb.replica_addr", "u_ctrl.u_apb.replica_high"]
+reason = "the response is held from the acknowledge until the request falls, and the APB side takes it on the synchronized acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
