@@ -289,7 +289,7 @@ module ketch_capture
 
   logic [3:0]  read_done_q;    // a read of the macro lands at the next edge
   logic [3:0]  read_clk;
-  logic [63:0] read_word_q [4];
+  logic [3:0][63:0] read_word_q;   // packed: with four write clocks an unpacked array reads as a memory
   logic [1:0]  word_select_q;
   logic [63:0] read_word;
 
