@@ -65,17 +65,11 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload",
+      "+case=workload_b",
       "+case=derot",
-      "+case=single",
-      "+case=threshold",
-      "+case=midperiod",
-      "+case=drop",
-      "+case=core_reset",
-      "+case=apb_reset",
-      "+case=saturate",
-      "+test=resets +seed=1",
-      "+test=crossings +seed=2",
+      "+case=single_b",
+      "+test=resets +seed=1 +base=single_b",
+      "+test=crossings +seed=2 +base=single_b",
       "+test=registers"
     ]
   },

@@ -43,6 +43,8 @@ class Case:
         self.paths = []
         self.acc_transmitters = []
         self.timed_stages = 0
+        self.drop_beats = 1
+        self.stall_half_passes = 0
 
     def write(self, tag, addr, data):
         self.writes.append((tag, addr, data))
@@ -116,6 +118,10 @@ def run(case):
         interrupted = k + 1 < count and bool(case.control[k + 1] & CORE_RESET)
         if interrupted and control & DROP:
             raise ValueError(f'{case.name}: a dropped window cannot be interrupted')
+        # Every beat of a dropped window that carries tuser starts a window again, and is dropped as well.
+        for _ in range(case.drop_beats - 1 if control & DROP else 0):
+            if model.window(samples_i, samples_q, dropped=True) != 'dropped':
+                raise ValueError(f'{case.name}: window {k} was not dropped')
         status = model.window(samples_i, samples_q, dropped=bool(control & DROP), interrupted=interrupted)
         expected = 'dropped' if control & DROP else 'interrupted' if interrupted else 'processed'
         if status != expected:
@@ -150,11 +156,14 @@ def threshold_between(low, high):
 
 
 # CASES
+SINGLE_PATHS = {3: [(40, 1200, -500), (57, -600, 300), (300, 250, 420)]}
+
+
 def single_case(threshold):
     case = Case('single', seed=101)
     case.load_replicas([3])
     case.program(0, [3], period=1, shift=14, threshold=threshold)
-    case.add_window({3: [(40, 1200, -500), (57, -600, 300), (300, 250, 420)]}, noise=60)
+    case.add_window(SINGLE_PATHS, noise=60)
     case.acc_transmitters = [3]
     return case
 
@@ -175,26 +184,32 @@ WORKLOAD_PATHS = {
 }
 
 
-def workload_case(threshold):
-    case = Case('workload', seed=202, flags=FLAG_BACKPRESSURE | FLAG_WORKLOAD)
-    active = [2, 5, 11, 14]
+def workload_case(threshold, revision=1):
+    name = 'workload' if revision == 1 else 'workload_b'
+    freqs = WORKLOAD_FREQS if revision == 2 else None
+    case = Case(name, seed=202, revision=revision, flags=FLAG_BACKPRESSURE | FLAG_WORKLOAD)
+    active = sorted(WORKLOAD_PATHS)
     case.load_replicas(active)
-    case.program(0, active, period=2, shift=14, threshold=threshold)
-    case.add_window(WORKLOAD_PATHS, noise=100)
-    case.add_window(WORKLOAD_PATHS, noise=160)
-    case.acc_transmitters = [5, 14]
-    case.timed_stages = 4
+    case.program(0, active, period=2, shift=14, threshold=threshold, freqs=freqs)
+    case.add_window(WORKLOAD_PATHS, noise=100, freqs=freqs)
+    # The second window carries noise alone: stage 0 accumulates it and ends the window below the threshold.
+    case.add_window({}, noise=160)
+    case.acc_transmitters = [5, 11]
+    case.timed_stages = len(active)
     return case
 
 
-def workload():
-    probe = run(workload_case(0))
-    absent = max(stage_strengths(probe, k, 3)[14] for k in range(2))
-    present = min(max(stage_strengths(probe, k, s).values()) for k in range(2) for s in range(3))
-    case = workload_case(threshold_between(absent, present))
+def workload(revision=1):
+    probe = run(workload_case(0, revision))
+    absent = max(stage_strengths(probe, 1, 0).values())
+    present = min(max(stage_strengths(probe, 0, s).values()) for s in range(3))
+    case = workload_case(threshold_between(absent, present), revision)
     model = run(case)
-    expect_picks(case, model, [[5, 11, 2, None], [5, 11, 2, None]])
+    expect_picks(case, model, [[5, 11, 2], [None]])
     return case, model
+
+
+WORKLOAD_FREQS = {2: 1835, 5: 2**24 - 2750, 11: 5505}  # about +1.0, -1.5 and +3.0 kHz at 64/7 MS/s
 
 
 THRESHOLD_PATHS = {7: [(88, 900, 650), (91, -300, 280)]}
@@ -203,9 +218,10 @@ THRESHOLD_PATHS = {7: [(88, 900, 650), (91, -300, 280)]}
 def threshold_case(high, low):
     case = Case('threshold', seed=303)
     case.load_replicas([1, 7])
-    case.program(0, [1, 7], period=1, shift=14, threshold=high)
+    case.program(0, [7], period=1, shift=14, threshold=high)
     case.add_window(THRESHOLD_PATHS, noise=80)
     case.write(1, km.THRESHOLD, low)
+    case.write(1, km.ACTIVE, mask([1, 7]))
     case.add_window(THRESHOLD_PATHS, noise=80)
     return case
 
@@ -231,9 +247,9 @@ MIDPERIOD_PATHS = {
 def midperiod_case(threshold):
     case = Case('midperiod', seed=404)
     case.load_replicas([4, 9])
-    case.program(0, [4], period=3, shift=14, threshold=threshold)
+    case.program(0, [4], period=2, shift=14, threshold=threshold)
     case.write(1, km.ACTIVE, mask([4, 9]))
-    for _ in range(4):
+    for _ in range(3):
         case.add_window(MIDPERIOD_PATHS, noise=90)
     case.acc_transmitters = [4, 9]
     return case
@@ -244,29 +260,30 @@ def midperiod():
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
     case = midperiod_case(weakest // 4)
     model = run(case)
-    expect_picks(case, model, [[4], [4], [4], [9, 4]])
+    expect_picks(case, model, [[4], [4], [9, 4]])
     return case, model
 
 
 DROP_PATHS = {
     0: [(7, 800, 600), (140, -400, 250)],
-    12: [(310, -500, -450), (312, 300, -200), (480, 150, 260)],
 }
 DROPPED_PATHS = {
     0: [(200, 300, -200)],
-    12: [(45, 1500, 900), (46, -700, 300)],
 }
+# 200 drops leave bit 7 of the count's Gray code set
+DROP_BEATS = 200
 
 
 def drop_case(threshold):
     case = Case('drop', seed=505)
-    case.load_replicas([0, 12])
-    case.program(0, [0, 12], period=3, shift=14, threshold=threshold)
+    case.load_replicas([0])
+    case.program(0, [0], period=3, shift=14, threshold=threshold)
     case.add_window(DROP_PATHS, noise=90)
     case.add_window(DROP_PATHS, noise=120)
     case.add_window(DROPPED_PATHS, noise=90, control=DROP)
     case.add_window(DROP_PATHS, noise=150)
-    case.acc_transmitters = [0, 12]
+    case.acc_transmitters = [0]
+    case.drop_beats = DROP_BEATS
     return case
 
 
@@ -275,7 +292,9 @@ def drop():
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
     case = drop_case(weakest // 4)
     model = run(case)
-    expect_picks(case, model, [[0, 12]] * 3)
+    expect_picks(case, model, [[0]] * 3)
+    if model.drop_count != DROP_BEATS:
+        raise ValueError(f'drop: {model.drop_count} drops, expected {DROP_BEATS}')
     return case, model
 
 
@@ -320,7 +339,7 @@ def apb_reset_case(threshold):
     case.load_replicas(active)
     case.program(0, active, period=2, shift=14, threshold=threshold)
     case.add_window(APB_RESET_PATHS, noise=90)
-    case.program(1, active, period=2, shift=14, threshold=threshold)
+    case.program(1, [13], period=2, shift=14, threshold=threshold)
     case.add_window(APB_RESET_PATHS, noise=130, control=APB_RESET)
     case.acc_transmitters = [2, 13]
     return case
@@ -331,28 +350,28 @@ def apb_reset():
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
     case = apb_reset_case(weakest // 4)
     model = run(case)
-    expect_picks(case, model, [[13, 2], [13, 2]])
+    expect_picks(case, model, [[13, 2], [13]])
     return case, model
 
 
 def saturate():
     case = Case('saturate', seed=808)
     case.load_replicas([3, 8])
-    case.program(0, [3, 8], period=1, shift=0, threshold=0)
+    case.program(0, [3, 8], period=2, shift=0, threshold=0)
 
     # Full scale on both parts, so every power and most rebuilt samples clip
     full_i = 32767 * np.roll(SIGNS[3], 5)
     full_q = np.where(np.roll(SIGNS[8], 200) > 0, -32768, 32767)
     case.add_samples(full_i, full_q, paths={3: [(5, 32767, 0)], 8: [(200, 0, -32768)]})
 
-    case.write(1, km.PERIOD, 2)
     paths = {3: [(5, 300, 200)], 8: [(200, -250, 300)]}
     case.add_window(paths, noise=600)
-    case.add_window(paths, noise=600)
     case.acc_transmitters = [3, 8]
+    # The stream is held for 5.5 passes, past the first pick of the second window, which then waits for room.
+    case.stall_half_passes = 11
 
     model = run(case)
-    expect_picks(case, model, [[3, 8]] * 3)
+    expect_picks(case, model, [[3, 8]] * 2)
     strengths = stage_strengths(model, 0, 0)
     if strengths[3] != strengths[8]:
         raise ValueError('saturate: stage 0 strengths differ, the tie rule is not exercised')
@@ -394,6 +413,27 @@ def derot():
     return case, model
 
 
+SINGLE_B_FREQS = {3: 2**24 - 4590}  # about -2.5 kHz at 64/7 MS/s
+
+
+def single_b_case(threshold):
+    case = Case('single_b', seed=111, revision=2)
+    case.load_replicas([3])
+    case.program(0, [3], period=1, shift=14, threshold=threshold, freqs=SINGLE_B_FREQS)
+    case.add_window(SINGLE_PATHS, noise=60, freqs=SINGLE_B_FREQS)
+    case.acc_transmitters = [3]
+    return case
+
+
+def single_b():
+    probe = run(single_b_case(0))
+    strength = stage_strengths(probe, 0, 0)[3]
+    case = single_b_case(strength // 4)
+    model = run(case)
+    expect_picks(case, model, [[3]])
+    return case, model
+
+
 CASES = {
     'single': single,
     'workload': workload,
@@ -404,6 +444,8 @@ CASES = {
     'apb_reset': apb_reset,
     'saturate': saturate,
     'derot': derot,
+    'single_b': single_b,
+    'workload_b': lambda: workload(revision=2),
 }
 
 
@@ -411,7 +453,8 @@ CASES = {
 def acc_entries(case, model):
     entries = []
     for t in case.acc_transmitters:
-        delays = set(range(0, km.DELAYS, 32))
+        # A stride of 5 reaches every bank, both halves of a word and every bit of the delay.
+        delays = set(range(0, km.DELAYS, 5))
         for paths in case.paths:
             delays.update(delay for delay, _, _ in paths.get(t, []))
         for delay in sorted(delays):
@@ -430,7 +473,7 @@ def write_case(case, model, folder):
     folder.mkdir(parents=True, exist_ok=True)
     entries = acc_entries(case, model)
     meta = [len(case.writes), len(case.windows), len(model.reports), len(entries),
-            case.revision, case.flags, case.timed_stages]
+            case.revision, case.flags, case.timed_stages, case.drop_beats, case.stall_half_passes]
 
     write_hex(folder / 'meta.hex', [f'{value:08x}' for value in meta])
     write_hex(folder / 'setup.hex', [f'{tag:02x}{addr:03x}{data:08x}' for tag, addr, data in case.writes])

@@ -10,3 +10,6 @@ gds = "build/flow/ketch_tsd.gds"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 16384
+
+[power]
+workload = "case=workload"

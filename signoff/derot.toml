@@ -8,3 +8,6 @@ synth = "build/derot/synth/ketch_tsd.v"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 16448
+
+[power]
+workload = "case=workload_b"

@@ -29,9 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-[power]
-workload = "case=workload"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

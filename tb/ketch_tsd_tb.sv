@@ -94,7 +94,6 @@ module ketch_tsd_tb;
   string       case_list;
   string       test_name;
   string       base_case;
-  string       base_case_b;
   string       cases_dir;
   int unsigned seed;
   real         clk_period_ns;
@@ -174,7 +173,8 @@ module ketch_tsd_tb;
     end else if (core_since_rise < 1000) begin
       core_since_rise++;
     end
-    core_in_reset = (core_since_fall >= 3) && (core_since_rise <= 2);
+    // test mode bypasses the reset synchronizer
+    core_in_reset = test_mode ? !rst_n : (core_since_fall >= 3) && (core_since_rise <= 2);
     if (core_in_reset) core_judged = 1'b1;
 
     if (core_judged) begin
@@ -358,12 +358,12 @@ module ketch_tsd_tb;
   logic [31:0] window_samples [0:WINDOW_SAMPLES * MAX_WINDOWS - 1];
   int          sample_gap_percent;
 
-  task automatic send_window(input int index);
+  task automatic send_window(input int index, input int tuser_beats = 1);
     note($sformatf("window %0d starts", index));
     @(posedge clk);
     for (int n = 0; n < WINDOW_SAMPLES; n++) begin
       s_axis_tdata  <= window_samples[index * WINDOW_SAMPLES + n];
-      s_axis_tuser  <= (n == 0);
+      s_axis_tuser  <= (n < tuser_beats);
       s_axis_tvalid <= 1'b1;
       do @(posedge clk); while (s_axis_tready !== 1'b1);
       if (sample_gap_percent > 0 && random_range(0, 99) < sample_gap_percent) begin
@@ -482,7 +482,7 @@ module ketch_tsd_tb;
   endtask
 
   // CASE FILES
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   logic [51:0] setup_entries [0:MAX_SETUP - 1];
   logic [7:0]  window_control [0:MAX_WINDOWS - 1];
   logic [63:0] report_beats [0:MAX_BEATS - 1];
@@ -491,6 +491,7 @@ module ketch_tsd_tb;
   int          window_total;
   int          beat_total;
   int          acc_total;
+  int          drop_beats;                   // beats with tuser in a dropped window, each a drop
   string       case_name;
 
   function automatic bit file_exists(input string path);
@@ -535,16 +536,17 @@ module ketch_tsd_tb;
         return;
       end
     end
-    for (int i = 0; i < 8; i++) meta[i] = 32'h0;
-    $readmemh({folder, "/meta.hex"}, meta, 0, 6);
+    for (int i = 0; i < 9; i++) meta[i] = 32'h0;
+    $readmemh({folder, "/meta.hex"}, meta, 0, 8);
     setup_count = meta[0];
     window_total = meta[1];
     beat_total = meta[2];
     acc_total = meta[3];
+    drop_beats = meta[7];
     if (setup_count > MAX_SETUP || window_total > MAX_WINDOWS || window_total < 1 || beat_total > MAX_BEATS
-        || acc_total > MAX_ACC || (meta[4] != 1 && meta[4] != 2)) begin
-      fail($sformatf("case %s: meta.hex out of range (%0d setup, %0d windows, %0d beats, %0d acc, revision %0d)",
-                     name, setup_count, window_total, beat_total, acc_total, meta[4]));
+        || acc_total > MAX_ACC || (meta[4] != 1 && meta[4] != 2) || drop_beats < 1 || drop_beats > WINDOW_SAMPLES) begin
+      fail($sformatf("case %s: meta.hex out of range (%0d setup, %0d windows, %0d beats, %0d acc, revision %0d, %0d drop beats)",
+                     name, setup_count, window_total, beat_total, acc_total, meta[4], drop_beats));
       return;
     end
     if (setup_count > 0) $readmemh({folder, "/setup.hex"}, setup_entries, 0, setup_count - 1);
@@ -556,7 +558,8 @@ module ketch_tsd_tb;
         || count_entries({folder, "/windows.hex"}) != window_total * WINDOW_SAMPLES
         || count_entries({folder, "/control.hex"}) != window_total
         || count_entries({folder, "/report.hex"}) != beat_total
-        || count_entries({folder, "/acc.hex"}) != acc_total) begin
+        || count_entries({folder, "/acc.hex"}) != acc_total
+        || count_entries({folder, "/meta.hex"}) != 9) begin
       fail($sformatf("case %s: a file does not hold the number of entries that meta.hex gives", name));
       return;
     end
@@ -652,8 +655,8 @@ module ketch_tsd_tb;
     power_on();
     read_identity();
     if (meta[4] != revision) begin
-      $display("case %s: SKIPPED, written for revision %s and the design is revision %s (ID[7:0] = %0d)",
-               name, meta[4] == 2 ? "B" : "A", revision == 2 ? "B" : "A", revision);
+      fail($sformatf("case %s is written for revision %s and the design is revision %s (ID[7:0] = %0d)",
+                     name, meta[4] == 2 ? "B" : "A", revision == 2 ? "B" : "A", revision));
       return;
     end
 
@@ -663,6 +666,17 @@ module ketch_tsd_tb;
     backpressure_percent = meta[5][0] ? random_range(20, 60) : 0;
     pick_cycles.delete();
     pick_timing_enable = meta[5][1];
+
+    // A held report stream makes a later pick wait for room in the report buffer.
+    if (meta[8] != 0) begin
+      report_stalled = 1'b1;
+      fork
+        begin
+          repeat (meta[8] * pass_cycles_expected() / 2) @(posedge clk);
+          report_stalled = 1'b0;
+        end
+      join_none
+    end
 
     apply_setup(0, 1'b0);
     wait_settings();
@@ -701,8 +715,8 @@ module ketch_tsd_tb;
       end
 
       if (window_control[w][0]) begin
-        send_window(w);
-        dropped++;
+        send_window(w, drop_beats);
+        dropped += drop_beats;
       end else begin
         if (processed > 0) wait_windows_done(processed - 1, processed, 2000);
         send_window(w);
@@ -753,17 +767,16 @@ module ketch_tsd_tb;
 
   // BASE TRAFFIC FOR THE TESTS
   // Revision B results differ from revision A even at zero offsets, so a
-  // revision B design takes its base window from a revision B case.
+  // revision B design needs a revision B base case (+base=NAME).
   task automatic start_base(input bit period_one);
     bit ok;
     load_case(base_case, ok);
     if (ok) begin
       power_on();
       read_identity();
-      if (meta[4] != revision) load_case(revision == 2 ? base_case_b : base_case, ok);
     end
     if (!ok || meta[4] != revision) begin
-      $display("BENCH FAIL: no base case for revision %0d", revision);
+      $display("BENCH FAIL: base case %s is not a case of revision %s", base_case, revision == 2 ? "B" : "A");
       $finish;
     end
     apply_setup(0, 1'b0);
@@ -827,6 +840,8 @@ module ketch_tsd_tb;
     foreach (patterns[p]) begin
       foreach (read_write[r]) write_ok(read_write[r], patterns[p]);
       foreach (read_write[r]) expect_register(read_write[r], patterns[p] & masks[r], $sformatf("register 0x%03h", read_write[r]));
+      // a read must leave the register as it was
+      foreach (read_write[r]) expect_register(read_write[r], patterns[p] & masks[r], $sformatf("register 0x%03h read again", read_write[r]));
       for (int t = 0; t < 16; t++) begin
         write_ok(ADDR_FREQ0 + 12'(4 * t), patterns[p] ^ t);
         expect_register(ADDR_FREQ0 + 12'(4 * t), revision == 2 ? (patterns[p] ^ t) & 32'hFF_FFFF : 32'h0, $sformatf("FREQ%0d", t));
@@ -887,6 +902,7 @@ module ketch_tsd_tb;
     expect_register(ADDR_ACC_ADDR, 32'd0, "ACC_ADDR after a read at 8191");
 
     test_register_period();
+    test_replica_guard();
   endtask
 
   // CORE_ACTIVE, replica refusal in a period, events and counts.
@@ -975,6 +991,100 @@ module ketch_tsd_tb;
     wait_register(ADDR_STATUS, STATUS_BUSY | STATUS_SETTINGS_PENDING, 32'h0, 100, "BUSY to fall after ENABLE = 0");
   endtask
 
+  // A replica write to an active transmitter that meets the start of its
+  // period. Each trial moves the window's end by two cycles against the
+  // write. The write must either take place without pslverr or be refused
+  // and change nothing; a core reset then cuts the pass short.
+  localparam int GUARD_TRIALS = 24;
+  localparam int GUARD_WRITE_PCLK = 800;     // pclk cycles from the window's start to the write
+
+  task automatic test_replica_guard();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] found;
+    logic [31:0] unused;
+    int address;
+    int refused;
+    int accepted;
+    int accepted_run;
+    bit error;
+    bit abandoned;
+
+    write_ok(ADDR_SHIFT, 32'd31);
+    write_ok(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+    write_ok(ADDR_PERIOD, 32'd1);
+    write_ok(ADDR_ACTIVE, 32'h0004);
+    write_ok(ADDR_CTRL, 32'h1);
+    wait_settings();
+    sample_gap_percent = 0;
+    refused = 0;
+    accepted = 0;
+    accepted_run = 0;
+
+    for (int k = 0; k < GUARD_TRIALS && accepted_run < 3; k++) begin
+      address = 64 + k;
+      write_ok(ADDR_REPLICA_ADDR, address);
+      read_ok(ADDR_REPLICA_LOW, old_word[31:0]);
+      read_ok(ADDR_REPLICA_HIGH, old_word[63:32]);
+      new_word = ~old_word ^ {random_word(), random_word()};
+      new_word[0] = ~old_word[0];
+      write_ok(ADDR_REPLICA_ADDR, address);
+      write_ok(ADDR_REPLICA_LOW, new_word[31:0]);
+
+      discard_enable = 1'b1;
+      discard_number = 12'd0;
+      @(posedge pclk);
+      fork
+        begin
+          repeat (2 * k) @(posedge clk);
+          send_window(0);
+        end
+        begin
+          repeat (GUARD_WRITE_PCLK) @(posedge pclk);
+          apb_transfer(1'b1, ADDR_REPLICA_HIGH, new_word[63:32], unused, error, abandoned);
+        end
+      join
+      repeat (40) @(posedge clk);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      repeat (3) @(posedge clk);
+      discard_enable = 1'b0;
+      wait_core_ready();
+      if (abandoned) fail("replica write at a period start abandoned");
+
+      write_ok(ADDR_REPLICA_ADDR, address);
+      read_ok(ADDR_REPLICA_LOW, found[31:0]);
+      read_ok(ADDR_REPLICA_HIGH, found[63:32]);
+      if (error && found !== old_word)
+        fail($sformatf("replica write at a period start refused, yet word %0d reads 0x%016h (old 0x%016h)", address, found, old_word));
+      if (!error && found !== new_word)
+        fail($sformatf("replica write at a period start answered, yet word %0d reads 0x%016h (written 0x%016h)", address, found, new_word));
+      if (error) begin
+        refused++;
+        accepted_run = 0;
+      end else begin
+        accepted++;
+        accepted_run++;
+      end
+    end
+
+    $display("replica writes at a period start: %0d refused, %0d taken", refused, accepted);
+    if (refused == 0 || accepted == 0) fail("the replica writes did not cross the period start");
+
+    // ENABLE cleared while one window is processed and the next waits: the
+    // first is finished, its period abandoned, and the second discarded.
+    write_ok(ADDR_PERIOD, 32'd2);
+    wait_settings();
+    send_window(0);
+    send_window(1);
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_register(ADDR_STATUS, STATUS_BUSY | STATUS_SETTINGS_PENDING, 32'h0, 400, "BUSY to fall after ENABLE = 0");
+    expect_register(ADDR_WINDOW_COUNT, 32'd1, "WINDOW_COUNT after a waiting window was discarded");
+    expect_register(ADDR_PERIOD_COUNT, 32'd0, "PERIOD_COUNT after an abandoned period");
+    expect_register(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT after a waiting window was discarded");
+    expect_register(ADDR_CORE_ACTIVE, 32'h0, "CORE_ACTIVE after an abandoned period");
+    expect_ignored_window(1, 0);
+  endtask
+
   // TEST: RESETS
 
   // Core reset alone during a pass, with a replica read waiting on the core.
@@ -1053,6 +1163,24 @@ module ketch_tsd_tb;
     expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a core reset");
     expect_register(ADDR_PERIOD_COUNT, 32'h0, "PERIOD_COUNT after a core reset");
     expect_register(ADDR_CORE_ACTIVE, 32'h0, "CORE_ACTIVE after a core reset");
+  endtask
+
+  // With test_mode = 1 the core reset bypasses its synchronizer, so the
+  // stream ports fall as soon as rst_n does.
+  task automatic reset_core_in_test_mode();
+    @(posedge clk);
+    #1;
+    test_mode = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    #1;
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready still 1 a nanosecond after rst_n falls in test mode");
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    test_mode = 1'b0;
+    wait_core_ready();
   endtask
 
   task automatic reset_core_in_report();
@@ -1284,6 +1412,8 @@ module ketch_tsd_tb;
     wait_core_ready();
     expect_register(ADDR_EVENTS, 32'h0, "EVENTS after a core reset during processing");
     reset_core_held();
+    run_base_window(0);
+    reset_core_in_test_mode();
     run_base_window(0);
     reset_core_in_report();
     reset_apb_in_processing();
@@ -1531,7 +1661,6 @@ module ketch_tsd_tb;
     if (!$value$plusargs("case=%s", case_list)) case_list = "";
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("base=%s", base_case)) base_case = "single";
-    if (!$value$plusargs("base_b=%s", base_case_b)) base_case_b = "derot";
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.8125;
