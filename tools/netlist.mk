@@ -13,9 +13,9 @@ NETCHECK_SRAM_MODELS := $(NETCHECK_SRAM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
   $(NETCHECK_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 NETCHECK_SIM = timeout $(NETCHECK_TIMEOUT) poppy sim --threads $(NETCHECK_THREADS) --timescale 1ns/1ps -D FUNCTIONAL
 
-.PHONY: scan-shift xprop eqcheck netlist-checks
+.PHONY: scan-shift xprop equivalence netlist-checks
 
-netlist-checks: scan-shift xprop eqcheck
+netlist-checks: scan-shift xprop equivalence
 
 # SCAN SHIFT
 # Both clocks run at the shift period of the shift constraints, and the pattern runs through twice the longest
@@ -86,7 +86,7 @@ $(EQ_SYNTH_DIR)/stages/ladder.txt: $(NETLIST) tools/synth.tcl $(DESIGN_JSON)
 	  && echo "eqcheck: the stages run gave the flow's netlist" \
 	  || echo "eqcheck: note: the stages run's netlist differs from $(NETLIST); the stages only guide the search"
 
-eqcheck: $(EQ_STAGES)/ladder.txt
+equivalence: $(EQ_STAGES)/ladder.txt
 	@for file in $(NETLIST_FINAL) $(EQ_LIBS) tools/eqcheck/ketch_tsd.yaml; do \
 	  test -f $$file || { echo "eqcheck: $$file missing"; exit 1; }; done
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in

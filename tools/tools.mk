@@ -17,7 +17,12 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash 
 
 # Hooks that the flow sources at the end of each stage, for the layout tool's own reports.
 export HOOK_PLACE := tools/place_hook.tcl
+export HOOK_FINAL := tools/final_hook.tcl
 
 # The router's tree builder spends skew on timing unless its own -max_skew bounds it. The bound leaves room in
 # the sign-off's window for port registers (300 ps about the mean arrival).
 export CLOCK_TREE_SYNTHESIS_OPTIONS := -max_skew 0.15
+
+# Hold repair in the ECO sessions pads only the ends under the margin. Without the option the repair also pads
+# ends that meet it, and 28 ends under the margin at the fast corner took 3,407 buffers.
+export REPAIR_TIMING_HOLD_OPTIONS := -hold_missed_only
