@@ -12,12 +12,13 @@ export NETLIST := $(SYNTH_DIR)/ketch_tsd.v
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include tools/netlist.mk
 
 FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
-FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk Makefile
+FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: all flow synth floorplan pdn place cts route eco final gds views picture report check early clean-flow check-lag-engines check-sram-inputs signoff-function ci
+.PHONY: signoff all flow synth floorplan pdn place cts route eco final gds views picture report check early clean-flow check-layout check-lag-engines check-sram-inputs signoff-function ci
 
 all: flow
 
@@ -30,7 +31,7 @@ flow: gds views picture report check
 define stage
 	@mkdir -p $(FLOW_DIR)
 	@set -e; \
-	sum=$$( { echo "$(SYNTH_TOOL_VERSION) $(LAYOUT_TOOL_VERSION) $(PARAMETERS) $(THREADS)"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	sum=$$( { echo "$(SYNTH_TOOL_VERSION) $(LAYOUT_TOOL_VERSION) $(PARAMETERS) $(THREADS) $(ECO_RUNS) $(VIEW_RUNS)"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(FLOW_DIR)/$(1).sum ] && [ -f $(3) ] && [ "$$(cat $(FLOW_DIR)/$(1).sum)" = "$$sum" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -71,9 +72,14 @@ route: cts
 	$(call stage,6_route,$(FLOW_DIR)/5_cts.sum $(FLOW_SETUP) flow/route.tcl $(HOOK_ROUTE),$(FLOW_DIR)/6_route.odb,\
 	  $(call LAYOUT_RUN,flow/route.tcl,$(FLOW_DIR)/6_route.log) > /dev/null)
 
+# Each mode and corner is timed and repaired in a session of its own, on the previous session's layout. The slow
+# functional session comes last, so that setup is repaired after every hold buffer is in.
+ECO_RUNS := func:fast shift:fast shift:slow func:slow
 eco: route
 	$(call stage,7_eco,$(FLOW_DIR)/6_route.sum $(FLOW_SETUP) flow/eco.tcl $(HOOK_ECO),$(FLOW_DIR)/7_eco.odb,\
-	  $(call LAYOUT_RUN,flow/eco.tcl,$(FLOW_DIR)/7_eco.log) > /dev/null)
+	  from=6_route; for run in $(ECO_RUNS); do \
+	    MODE=$${run%%:*} CORNER=$${run##*:} ECO_FROM=$$from \
+	      $(call LAYOUT_RUN,flow/eco.tcl,$(FLOW_DIR)/7_eco_$${run%%:*}_$${run##*:}.log) > /dev/null; from=7_eco; done)
 
 final: eco
 	$(call stage,8_final,$(FLOW_DIR)/7_eco.sum $(FLOW_SETUP) flow/final.tcl $(HOOK_FINAL),$(FLOW_DIR)/8_final.odb,\
@@ -94,12 +100,12 @@ gds: final
 # Each corner and mode is read in a session of its own: timing reports, SPEF and SDC, then the timing models.
 VIEW_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 views: final
-	$(call stage,views,$(FLOW_DIR)/8_final.sum flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HOOK_TIMING),$(FLOW_DIR)/views/ketch_tsd_fast.lib,\
+	$(call stage,views,$(FLOW_DIR)/8_final.sum $(FLOW_SETUP) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HOOK_TIMING),$(FLOW_DIR)/views/ketch_tsd_fast.lib,\
 	  for run in $(VIEW_RUNS); do \
 	    MODE=$${run%%:*} CORNER=$${run##*:} VIEW=timing $(call LAYOUT_RUN,flow/views.tcl,$(FLOW_DIR)/views_$${run%%:*}_$${run##*:}.log) > /dev/null; done; \
 	  for corner in slow typ fast; do \
 	    MODE=func CORNER=$$corner VIEW=model $(call LAYOUT_RUN,flow/views.tcl,$(FLOW_DIR)/views_model_$$corner.log) > /dev/null; done; \
-	  cat $(FLOW_DIR)/timing_*_*[a-z].rpt)
+	  grep -h setup_wns $(foreach run,$(VIEW_RUNS),$(FLOW_DIR)/timing_$(subst :,_,$(run)).rpt))
 
 # VIEWS AND CHECKS
 picture: place
@@ -111,7 +117,11 @@ report: place
 
 check: place
 	$(PYTHON) scripts/check_floorplan.py --settings flow/ketch_tsd.tcl \
-	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def --chains $(FLOW_DIR)/scan_chains.txt
+
+# The routed block's own checks, on the final stage's report and the timing sessions of the views.
+check-layout: views
+	$(PYTHON) scripts/check_layout.py --flow-dir $(FLOW_DIR) --pending signoff/pending
 
 early: place
 	signoff run signoff/ketch_tsd.toml --early $(FLOW_DIR)/4_place.def
@@ -144,9 +154,46 @@ check-sram-inputs: synth
 
 # SIGN-OFF
 signoff-function:
-	signoff run signoff/ketch_tsd.toml --only lock,design,bench,mutants
+	signoff run signoff/ketch_tsd.toml --only lock,design,bench,coverage,mutants
+
+# The whole sign-off of the base block, then the project's own checks of what it does not measure. Every check
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence
+signoff: gds views
+	@status=0; \
+	signoff run signoff/ketch_tsd.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; done; \
+	exit $$status
 
 # The continuous-integration checks, in order of cost.
-ci: check-cases model-test check-lag-engines signoff-function synth check-sram-inputs place report check early
+ci: check-cases model-test check-lag-engines signoff-function synth check-sram-inputs place report check early \
+  check-layout check-outline gds check-no-topmetal2 check-clock-slew-limit netlist-checks
 
 FORCE:
+
+# PROJECT CHECKS
+# Targets that the sign-off command does not judge, on the final layout and on the sign-off's own results.
+FINAL_DEF ?= $(FLOW_DIR)/8_final.def
+FINAL_GDS ?= $(FLOW_DIR)/ketch_tsd.gds
+SIGNOFF_RESULTS ?= $(BUILD_DIR)/signoff/ketch_tsd-base
+KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+.PHONY: project-checks check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit
+
+project-checks: check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit
+
+check-outline:
+	$(PYTHON) scripts/check_floorplan.py --settings flow/ketch_tsd.tcl --floorplan $(FLOW_DIR)/2_floorplan.def --final $(FINAL_DEF)
+
+# The segment currents come from the sign-off's static drop analysis at the workload's power.
+check-strap-current:
+	$(PYTHON) scripts/check_strap_current.py --def $(FINAL_DEF) --tech-lef $(KIT_TECH_LEF) \
+	  --current VDD=$(SIGNOFF_RESULTS)/ir/VDD.current.csv --current VSS=$(SIGNOFF_RESULTS)/ir/VSS.current.csv
+
+check-no-topmetal2:
+	$(KLAYOUT_PYTHON) scripts/check_no_topmetal2.py --gds $(FINAL_GDS) --map $(KIT_LAYER_MAP) --top ketch_tsd
+
+check-clock-slew-limit:
+	$(PYTHON) scripts/check_clock_slew_limit.py $(FUNC_SDC) $(SHIFT_SDC)

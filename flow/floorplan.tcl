@@ -46,8 +46,8 @@ place_sram u_capture/u_buf_2 $capture_east $capture_top R270
 place_sram u_capture/u_buf_3 $capture_east 0 R270
 
 # Accumulator strip: four facing pairs stacked north to south, bank 2k above channel k with its pins
-# down and bank 2k+1 below it mirrored. A core too low for that takes two columns of two pairs.
-set pair_height_min [expr {2 * $sram_height + $bank_channel_min}]
+# down and bank 2k+1 below it mirrored. Pairs keep a gap between the banks that lie back to back. A core too low for that takes two columns of two pairs.
+set pair_height_min [expr {2 * $sram_height + $bank_channel_min + $macro_gap}]
 if {$core_height >= 4 * $pair_height_min} {
   set bank_columns 1
 } else {
@@ -55,7 +55,7 @@ if {$core_height >= 4 * $pair_height_min} {
 }
 set pairs_per_column [expr {4 / $bank_columns}]
 set pair_pitch [expr {floor($core_height / $pairs_per_column / $row_height) * $row_height}]
-set bank_channel [expr {$pair_pitch - 2 * $sram_height}]
+set bank_channel [expr {$pair_pitch - 2 * $sram_height - $macro_gap}]
 set accumulator_width [expr {$bank_columns * $sram_width}]
 set accumulator_x [expr {$core_width - $control_width - $accumulator_width}]
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -64,7 +64,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$accumulator_x + $column * $sram_width}]
   set pair_top [expr {$core_height - $level * $pair_pitch}]
   place_sram u_power/u_bank_[expr {2 * $pair}] $x [expr {$pair_top - $sram_height}] R0
-  place_sram u_power/u_bank_[expr {2 * $pair + 1}] $x [expr {$pair_top - $pair_pitch}] MX
+  place_sram u_power/u_bank_[expr {2 * $pair + 1}] $x [expr {$pair_top - $pair_pitch + $macro_gap}] MX
 }
 
 # Replica store on the north edge over the middle of the engine array, pins down.

@@ -21,7 +21,7 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -31,6 +31,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The incremental routes can take a repaired net round a detour, where its new driver is too weak (a buf_1
+# driving 390 fF on the accumulator read path), so setup and limits get a second round on the updated routes.
+if {[sta::worst_slack -max] < $setup_margin} {
+  global_route -start_incremental
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/6_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# GATE TO DETAILED ROUTING
+# Global routing stops by itself on overflow. Detailed routing takes most of the stage, so it runs only on a
+# global route whose timing is nearly met.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set report [open $flow_dir/6_route_global.rpt w]
+puts $report [format "global_route setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
+  $setup_slack [sta::total_negative_slack -max] $hold_slack [sta::total_negative_slack -min]]
+close $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $flow_dir/6_route_global_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $flow_dir/6_route_global_hold.rpt
+if {$setup_slack < -$global_route_setup_limit || $hold_slack < -$global_route_hold_limit} {
+  error [format "route: setup %.3f ns and hold %.3f ns at global route, beyond -%.2f and -%.2f" \
+    $setup_slack $hold_slack $global_route_setup_limit $global_route_hold_limit]
+}
+
 # ANTENNAS
 repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
@@ -38,6 +68,12 @@ check_antennas -report_file $flow_dir/6_route_antenna_global.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/6_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer
+set fh [open $flow_dir/6_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $fh]]
+close $fh
+if {$violations > 0} {
+  error "route: detailed routing left $violations violations, listed in $flow_dir/6_route_drc.rpt"
+}
 check_antennas -report_file $flow_dir/6_route_antenna.rpt
 
 stage_hook route

@@ -10,11 +10,20 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram_master.lef
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_kit/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_kit/lib/${sram_master}_fast_1p32V_m55C.lib
+# A session given CORNER reads that corner alone, as sign-off times each corner apart. The others read the slow
+# and the fast corner together.
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  read_liberty -corner $corner $sram_kit/lib/${sram_master}_[dict get $sram_corners $corner].lib
+}
 
 proc load_netlist {netlist} {
   read_verilog $netlist
@@ -25,9 +34,16 @@ proc load_stage {name} {
   read_db $::flow_dir/$name.odb
 }
 
-proc read_constraints {} {
-  read_sdc constraints/ketch_tsd_func.sdc
+proc read_constraints {{mode func}} {
+  read_sdc constraints/ketch_tsd_$mode.sdc
   source $::platform/setRC.tcl
+}
+
+# The extraction reaches the timer through its SPEF, which is kept beside the stage.
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # Both modes' paths are timed together: scan_en and test_mode are left free.
@@ -41,7 +57,7 @@ proc save_stage {name} {
   write_verilog $::flow_dir/$name.v
 }
 
-# Options of the layout tool for one command, beyond OpenROAD's own, if the tool setup names them.
+# Options of the layout tool for one command or one use of it, beyond OpenROAD's own, if the tool setup names them.
 proc tool_options {name} {
   set variable [string toupper $name]_OPTIONS
   if {[info exists ::env($variable)]} {

@@ -12,6 +12,7 @@ MAX_DIE_AREA_UM2 = 7.0e6
 ASPECT_RANGE = (1.4, 1.6)
 CHANNEL_DENSITY_RANGE = (40.0, 50.0)
 TOP_SIGNAL_LAYER = "Metal5"
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -102,13 +103,13 @@ def check_floorplan(check, design, figures):
         check.expect(False, f"floorplan: full placement blockage {blockage['box']}; channels take partial ones")
 
 
-def check_placed(check, design, figures, halo):
-    check.expect(not figures["unplaced"], f"placed: {len(figures['unplaced'])} unplaced instances, first {figures['unplaced'][:3]}")
+def check_placed(check, design, figures, halo, stage="placed"):
+    check.expect(not figures["unplaced"], f"{stage}: {len(figures['unplaced'])} unplaced instances, first {figures['unplaced'][:3]}")
 
     # Macros: fixed, pins facing their channel.
     for path, (name, orient, facing, status) in figures["orientation"].items():
-        check.expect(status == "FIXED", f"placed: {path} is {status}, not FIXED")
-        check.expect(facing == PIN_FACING[path], f"placed: {path} in {orient} has its pins to the {facing}, expected {PIN_FACING[path]}")
+        check.expect(status == "FIXED", f"{stage}: {path} is {status}, not FIXED")
+        check.expect(facing == PIN_FACING[path], f"{stage}: {path} in {orient} has its pins to the {facing}, expected {PIN_FACING[path]}")
 
     # Keep-outs: no standard cell within the halo of a macro.
     macros = list(figures["macros"].values())
@@ -119,39 +120,53 @@ def check_placed(check, design, figures, halo):
             if report.overlap(box, grown) > 1e-6:
                 intruders.append(name)
                 break
-    check.expect(not intruders, f"placed: {len(intruders)} cells inside a macro halo of {halo} um, first {intruders[:3]}")
+    check.expect(not intruders, f"{stage}: {len(intruders)} cells inside a macro halo of {halo} um, first {intruders[:3]}")
 
     # Read registers within reach of their A_DOUT pin.
     for path, rows in figures["read_registers"].items():
-        check.expect(len(rows) > 0, f"placed: {path} has no read register on A_DOUT")
+        check.expect(len(rows) > 0, f"{stage}: {path} has no read register on A_DOUT")
         far = [row for row in rows if row[2] > report.READ_REACH_UM]
-        check.expect(not far, f"placed: {path} has {len(far)} read registers beyond {report.READ_REACH_UM:.0f} um, worst {max((row[2] for row in far), default=0):.0f} um")
+        check.expect(not far, f"{stage}: {path} has {len(far)} read registers beyond {report.READ_REACH_UM:.0f} um, worst {max((row[2] for row in far), default=0):.0f} um")
 
     # Pin sides.
     sides = figures["pin_sides"]
     for group_patterns in report.PIN_GROUPS.values():
         for pattern in group_patterns:
-            check.expect(any(re.fullmatch(pattern, name) for name in sides), f"placed: no pin matches {pattern}")
+            check.expect(any(re.fullmatch(pattern, name) for name in sides), f"{stage}: no pin matches {pattern}")
     for name, (side, x, y) in sides.items():
         expected = report.expected_side(name)
-        check.expect(expected is not None, f"placed: pin {name} belongs to no interface")
+        check.expect(expected is not None, f"{stage}: pin {name} belongs to no interface")
         if expected is not None:
-            check.expect(side == expected, f"placed: pin {name} on the {side} edge, expected {expected}")
+            check.expect(side == expected, f"{stage}: pin {name} on the {side} edge, expected {expected}")
     if "clk" in sides:
         left, _, right, _ = figures["die"]
         middle = (left + right) / 2
-        check.expect(abs(sides["clk"][1] - middle) <= (right - left) / 6, f"placed: clk at x {sides['clk'][1]:.0f}, not in the middle of the south edge")
+        check.expect(abs(sides["clk"][1] - middle) <= (right - left) / 6, f"{stage}: clk at x {sides['clk'][1]:.0f}, not in the middle of the south edge")
 
     # Routing layers: signals on Metal1 to Metal5, supply on those and TopMetal1, supply pins on TopMetal1.
     for layer in design["signal_layers"]:
-        check.expect(layer in SIGNAL_LAYERS, f"placed: signal wiring on {layer}")
-    check.expect(bool(design["special_layers"]), "placed: no supply wiring")
+        check.expect(layer in SIGNAL_LAYERS, f"{stage}: signal wiring on {layer}")
+    check.expect(bool(design["special_layers"]), f"{stage}: no supply wiring")
     for layer in design["special_layers"]:
-        check.expect(layer in GRID_LAYERS, f"placed: supply wiring on {layer}")
+        check.expect(layer in GRID_LAYERS, f"{stage}: supply wiring on {layer}")
     supply_pins = [pin for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")]
-    check.expect(len(supply_pins) >= 2, "placed: no VDD and VSS pins")
+    check.expect(len(supply_pins) >= 2, f"{stage}: no VDD and VSS pins")
     for pin in supply_pins:
-        check.expect(pin["layer"] == SUPPLY_PIN_LAYER, f"placed: supply pin {pin['net']} on {pin['layer']}")
+        check.expect(pin["layer"] == SUPPLY_PIN_LAYER, f"{stage}: supply pin {pin['net']} on {pin['layer']}")
+
+
+def check_final(check, figures, floorplan):
+    die = figures["die"]
+    core = figures["core"]
+    check.expect(die == floorplan["die"], f"final: die {die} differs from the floorplan's {floorplan['die']}")
+    check.expect(core == floorplan["core"], f"final: core {core} differs from the floorplan's {floorplan['core']}")
+    die_area = report.area(die)
+    check.expect(die_area <= MAX_DIE_AREA_UM2, f"final: die {die_area / 1e6:.3f} mm2 over 7 mm2")
+    for name, box in (("die", die), ("core", core)):
+        aspect = (box[2] - box[0]) / (box[3] - box[1])
+        check.expect(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"final: {name} aspect {aspect:.2f} outside {ASPECT_RANGE}")
+    check.expect(figures["counted"] > 0 and figures["utilization"] < 1.0,
+                 f"final: utilization {100 * figures['utilization']:.2f} % of {figures['counted']} cells")
 
 
 def check_scan(check, design):
@@ -171,6 +186,7 @@ def check_scan(check, design):
     # Sources are traced back through buffers and inverters, which repair puts on these nets.
     drivers = {}
     inputs = {}
+    gate_enables = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             if instance == "PIN":
@@ -180,6 +196,8 @@ def check_scan(check, design):
                 drivers[net] = (instance, pin)
             elif pin == "A":
                 inputs[instance] = net
+            elif pin == "B" and SCAN_OUT_GATE.match(instance):
+                gate_enables[instance] = net
 
     def source(net):
         for _ in range(64):
@@ -187,10 +205,18 @@ def check_scan(check, design):
             if driver is None:
                 return (None, net)
             component = design["components"].get(driver[0])
+            if component is not None and SCAN_OUT_GATE.match(driver[0]):
+                net = inputs.get(driver[0])
+                continue
             if component is None or not report.PASS_THROUGH_MASTER.match(component["master"]):
                 return driver
             net = inputs.get(driver[0])
         return (None, net)
+
+    # Each scan output is gated by test_mode, so that it stays 0 in functional operation.
+    ungated = [name for name, net in gate_enables.items() if source(net) != ("PIN", "test_mode")]
+    check.expect(len(gate_enables) == SCAN_CHAINS, f"scan: {len(gate_enables)} scan output gates, expected {SCAN_CHAINS}")
+    check.expect(not ungated, f"scan: output gates not enabled by test_mode: {ungated[:3]}")
 
     # Every scan enable must come from the scan_en port.
     unrooted = [net for net in enable_nets - {None} if source(net) != ("PIN", "scan_en")]
@@ -292,13 +318,19 @@ def check_chain_list(check, path, chains, domain_of):
 
 
 def parse_arguments(argv):
-    parser = argparse.ArgumentParser(description="Holds a placed layout and the flow settings to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or final layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--floorplan", required=True, help="floorplan DEF, with the base netlist and the channel blockages")
-    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--placed", help="placed DEF, held to the floorplan and scan targets")
+    parser.add_argument("--final", help="final DEF, held to the outline, utilization and pin targets; its figures are printed")
     parser.add_argument("--chains", help="scan chain list of the stitching, held to the chains traced in the placed DEF")
     parser.add_argument("--lef", action="append", help="cell and macro LEF; default the kit's")
-    return parser.parse_args(argv)
+    arguments = parser.parse_args(argv)
+    if not arguments.placed and not arguments.final:
+        parser.error("give --placed, --final or both")
+    if arguments.chains and not arguments.placed:
+        parser.error("--chains needs --placed")
+    return arguments
 
 
 def main(argv):
@@ -308,15 +340,26 @@ def main(argv):
         settings = read_settings(arguments.settings)
         lef = report.read_lef(arguments.lef or report.default_lefs())
         floorplan = report.read_def(arguments.floorplan)
-        placed = report.read_def(arguments.placed)
         check_settings(check, settings)
-        check_floorplan(check, floorplan, report.figures(floorplan, lef))
-        check_placed(check, placed, report.figures(placed, lef), float(settings["macro_halo"]))
-        traced = check_scan(check, placed)
-        if arguments.chains:
-            if traced is None:
-                raise report.InputError("chain list given, but the placed DEF has no stitched chains")
-            check_chain_list(check, arguments.chains, *traced)
+        floorplan_figures = report.figures(floorplan, lef)
+        check_floorplan(check, floorplan, floorplan_figures)
+        if arguments.placed:
+            placed = report.read_def(arguments.placed)
+            check_placed(check, placed, report.figures(placed, lef), float(settings["macro_halo"]))
+            traced = check_scan(check, placed)
+            if arguments.chains:
+                if traced is None:
+                    raise report.InputError("chain list given, but the placed DEF has no stitched chains")
+                check_chain_list(check, arguments.chains, *traced)
+        if arguments.final:
+            final = report.read_def(arguments.final)
+            final_figures = report.figures(final, lef)
+            print(f"floorplan: utilization {100 * floorplan_figures['utilization']:.2f} % of the base netlist")
+            print(f"final: {arguments.final}")
+            report.report(final_figures, sys.stdout)
+            print("")
+            check_final(check, final_figures, floorplan_figures)
+            check_placed(check, final, final_figures, float(settings["macro_halo"]), stage="final")
     except (report.InputError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

@@ -11,6 +11,8 @@ FLOP_MASTER = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP_MASTER = re.compile(r"^sg13g2_sdf")
 PASS_THROUGH_MASTER = re.compile(r"^sg13g2_(buf|inv)_")
 FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
+# Utilization counts every standard cell but these LEF classes: fill and decap (SPACER), taps and antenna diodes.
+PHYSICAL_ONLY_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP"}
 
 # Edge that the pin row of an SRAM faces, by DEF orientation. In R0 (N) the pins lie on the bottom edge.
 PIN_FACING = {"N": "south", "FN": "south", "S": "north", "FS": "north", "W": "east", "FW": "west", "E": "west", "FE": "east"}
@@ -45,7 +47,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "class": None, "pins": {}}
+                macros[name] = {"size": None, "class": None, "kind": None, "pins": {}}
             elif name is None:
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -54,6 +56,7 @@ def read_lef(paths):
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "CLASS" and pin is None:
                 macros[name]["class"] = words[1]
+                macros[name]["kind"] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "PIN":
                 pin = words[1]
             elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
@@ -77,10 +80,16 @@ def default_lefs():
 
 # DEF
 def sections(text, name):
-    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}\b", text, re.S | re.M)
+    match = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END {name}\b", text, re.S | re.M)
     if not match:
         raise InputError(f"DEF section {name} missing")
-    return [statement.split() for statement in match.group(1).split(";") if statement.strip()]
+    statements = [statement.split() for statement in match.group(2).split(";") if statement.strip()]
+    unread = [words for words in statements if words[0] != "-"]
+    if unread:
+        raise InputError(f"DEF section {name}: unreadable statement {' '.join(unread[0][:6])!r}")
+    if len(statements) != int(match.group(1)):
+        raise InputError(f"DEF section {name} declares {match.group(1)} entries and holds {len(statements)}")
+    return statements
 
 
 def read_def(path):
@@ -97,6 +106,9 @@ def read_def(path):
     rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
     if not rows:
         raise InputError(f"{path}: no ROW statements")
+    row_lines = len(re.findall(r"^ROW\s", text, re.M))
+    if row_lines != len(rows):
+        raise InputError(f"{path}: {row_lines - len(rows)} of {row_lines} ROW statements unreadable")
     design["rows"] = [(int(x) / scale, int(y) / scale, int(count) * int(step) / scale) for x, y, count, _, step, _ in rows]
 
     components = {}
@@ -217,6 +229,10 @@ def core_box(design):
     return (x1, y1, x2, y2)
 
 
+def physical_only(name, master):
+    return bool(FILL_MASTER.match(name)) or master["kind"] in PHYSICAL_ONLY_CLASSES or master["class"] == "ENDCAP"
+
+
 def find_macro(design, path):
     pattern = re.compile("^" + path.replace("/", "[./]") + r"[./]u_macro$")
     found = [name for name, component in design["components"].items() if component["master"] == SRAM_MASTER and pattern.match(name)]
@@ -235,23 +251,32 @@ def figures(design, lef):
     cell_area = 0.0
     cells = []
     unplaced = []
+    counted_cells = 0
+    left_out = defaultdict(int)
     for name, component in design["components"].items():
         master = lef.get(component["master"])
         if master is None:
             raise InputError(f"no LEF for cell {component['master']}")
+        counted = master["class"] != "BLOCK" and not physical_only(component["master"], master)
+        if counted:
+            counted_cells += 1
+        elif master["class"] != "BLOCK":
+            left_out[component["master"]] += 1
         if component["location"] is None:
             unplaced.append(name)
-            if master["class"] != "BLOCK" and not FILL_MASTER.match(component["master"]):
+            if counted:
                 cell_area += master["size"][0] * master["size"][1]
             continue
         box = placed_box(component, lef)
         if master["class"] == "BLOCK":
             macro_boxes[name] = box
-        elif not FILL_MASTER.match(component["master"]):
+        elif counted:
             cell_area += area(box)
             cells.append((name, box))
     macro_area = sum(area(box) for box in macro_boxes.values())
     result["unplaced"] = unplaced
+    result["counted"] = counted_cells
+    result["left_out"] = dict(left_out)
     result["cell_area"] = cell_area
     result["macro_area"] = macro_area
     result["utilization"] = cell_area / (area(core) - macro_area)
@@ -361,10 +386,12 @@ def expected_side(name):
 def report(result, out):
     core = result["core"]
     die = result["die"]
-    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {area(die) / 1e6:.3f} mm2", file=out)
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {area(die) / 1e6:.3f} mm2, aspect {(die[2] - die[0]) / (die[3] - die[1]):.2f}", file=out)
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {area(core) / 1e6:.3f} mm2, aspect {(core[2] - core[0]) / (core[3] - core[1]):.2f}", file=out)
     print(f"cell area {result['cell_area'] / 1e6:.4f} mm2, macro area {result['macro_area'] / 1e6:.4f} mm2", file=out)
     print(f"utilization {100 * result['utilization']:.2f} % (cells over core less macros)", file=out)
+    print(f"cells counted {result['counted']}, left out {sum(result['left_out'].values())}"
+          f"{' (' + ', '.join(f'{count} {name}' for name, count in sorted(result['left_out'].items())) + ')' if result['left_out'] else ''}", file=out)
     print(f"unplaced instances {len(result['unplaced'])}", file=out)
     print("", file=out)
     print(f"{'region':<18} {'cells mm2':>10} {'free mm2':>10} {'density %':>10}", file=out)
@@ -389,11 +416,15 @@ def report(result, out):
 
 
 def parse_arguments(argv):
-    parser = argparse.ArgumentParser(description="Floorplan figures of a placed layout.")
-    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser = argparse.ArgumentParser(description="Floorplan figures of a placed or final layout.")
+    parser.add_argument("--placed", help="placed DEF")
+    parser.add_argument("--final", help="final DEF, routed and filled")
     parser.add_argument("--floorplan", help="floorplan DEF, for the utilization of the base netlist")
     parser.add_argument("--lef", action="append", help="cell and macro LEF; default the kit's")
-    return parser.parse_args(argv)
+    arguments = parser.parse_args(argv)
+    if not arguments.placed and not arguments.final:
+        parser.error("give --placed, --final or both")
+    return arguments
 
 
 def main(argv):
@@ -404,8 +435,11 @@ def main(argv):
             base = figures(read_def(arguments.floorplan), lef)
             print(f"floorplan: utilization {100 * base['utilization']:.2f} % of the base netlist")
             print("")
-        print(f"placed: {arguments.placed}")
-        report(figures(read_def(arguments.placed), lef), sys.stdout)
+        for stage, path in (("placed", arguments.placed), ("final", arguments.final)):
+            if path:
+                print(f"{stage}: {path}")
+                report(figures(read_def(path), lef), sys.stdout)
+                print("")
     except (InputError, KeyError, ValueError, IndexError) as error:
         print(f"floorplan_report: {error}", file=sys.stderr)
         return 2

@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# DECKS
+# The kit's extra rules run on one core and took over an hour on this die; a release of this size leaves them
+# out as well.
+[decks]
+extra_rules = false
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
