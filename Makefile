@@ -13,6 +13,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include tools/netlist.mk
+include eco/derot.mk
 
 FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
@@ -108,9 +109,9 @@ views: final
 	  grep -h setup_wns $(foreach run,$(VIEW_RUNS),$(FLOW_DIR)/timing_$(subst :,_,$(run)).rpt))
 
 # VIEWS AND CHECKS
-picture: place
-	$(call stage,picture,$(FLOW_DIR)/4_place.sum flow/picture.tcl,$(FLOW_DIR)/placed.png,\
-	  $(call PICTURE_RUN,flow/picture.tcl,$(FLOW_DIR)/picture.log) > /dev/null)
+picture: final
+	$(call stage,picture,$(FLOW_DIR)/8_final.sum flow/picture.tcl,$(FLOW_DIR)/8_final.png,\
+	  PICTURE_STAGE=8_final $(call PICTURE_RUN,flow/picture.tcl,$(FLOW_DIR)/picture.log) > /dev/null)
 
 report: place
 	$(PYTHON) scripts/floorplan_report.py --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def | tee $(FLOW_DIR)/floorplan_report.txt

@@ -12,7 +12,7 @@ interface.
 
 A finding is high when it gives a wrong result, a hang or a failed sign-off
 check, and medium when it needs a rare sequence or removes a margin. The
-status is planned until the named test or run has been made on the design.
+status names the run that covered each finding.
 
 Plan review
 -----------
@@ -32,73 +32,73 @@ Plan review
      - high
      - Revision B primes before every pass, with the phase preloaded to (2,048 - (L - 1)) times the word. A pass takes 8,192 + L cycles (8,320 at 128 engines).
      - ``+case=derot`` (two transmitters of different offsets, compared with the model in any pass order), ``+case=workload`` on revision B for the pass time
-     - planned
+     - passed: ``+case=derot`` and ``+case=workload_b`` in the revision B testbench (pass of 16,448 cycles at 64 engines)
    * - O2
      - With 96 engines, squaring unit 0 receives 144 delays per transmitter for the 128 that its bank pair holds.
      - medium
      - As L3.
      - ``make check-lag-engines``
-     - planned
+     - passed: ``make check-lag-engines`` in CI
    * - L1
      - The revision B priming fault of O1 seen at the limit, where engine 127 reaches a correlation of 1,806 instead of 2,048 for a clean tap, and the cancellation leaves about 12% of the tap behind.
      - high
      - As O1.
      - ``+case=derot``
-     - planned
+     - passed: ``+case=derot`` in the revision B testbench
    * - L2
      - A replica load while ``rst_n`` is held low waits for an acknowledge from a core domain in reset, so ``apb_pready`` stays low and the host bus hangs.
      - high
      - The core reset state is synchronized into the ``pclk`` domain. Core accesses during a core reset, and one already waiting when it asserts, complete at once with ``apb_pslverr``.
      - ``+test=resets`` (core reset alone in mid-traffic with an access waiting, an access in the first cycle after release), ``+case=core_reset``
-     - planned
+     - passed: ``+test=resets`` and ``+case=core_reset`` in the sign-off's bench check
    * - L3
      - 96 engines give 5.33 groups per pass, and the partial last group computes delays 512 to 575, which alias onto 0 to 63 and give unit 0 1,152 words for its 1,024.
      - high
      - ``LAG_ENGINES`` takes only 32, 64 or 128, and elaboration stops on any other value.
      - ``make check-lag-engines`` (must fail at 96), every testbench run at the chosen count
-     - planned
+     - passed: ``make check-lag-engines`` in CI, every run at 64 engines
    * - L4
      - A transmitter enabled in the third window of an eight-window period adds its powers onto bank contents left from an earlier period.
      - medium
      - The active set and the accumulation settings are taken up only at the start of a period.
      - ``+case=midperiod`` (enable in mid-period, accumulators compared with the model)
-     - planned
+     - passed: ``+case=midperiod`` in the sign-off's bench check
    * - L5
      - A count read through plain synchronizers can be caught between 7 and 8 and read as 15 or 0, and a one-cycle core event is missed by the 50 MHz sampler in about 61% of cases.
      - medium
      - Counts cross as Gray codes, other multi-bit values under a handshake, and events as toggles.
      - ``+test=crossings`` (counts and events at random clock phases), ``+case=drop``, the sign-off's crossings check
-     - planned
+     - passed: ``+test=crossings`` and ``+case=drop``; the sign-off's crossings check passed
    * - B1
      - With only the capture unit in the capture strip and an empty area kept for the derotator, the middle and control zone carry 2.21 mm2 of cells in 3.51 mm2, 63% in revision A and 69% in revision B.
      - high
      - Capture and cancellation logic go into the capture strip (about 43%), and no area is held empty. The middle runs about 59% (A) and 65% (B).
      - Floorplan report (density per region at every placement), ``scripts/check_floorplan.py``
-     - planned
+     - measured: capture strip 46.5%, engine array 64.8%, accumulator strip 33.7%, control zone 64.4% at 64 engines; the engine array runs above the plan's 59% and routes without overflow
    * - B2
      - Turned R90 or R270, a capture macro's Metal4 supply strips run east to west beside the Metal5 straps, which can miss every strip and leave the four macros unconnected.
      - high
      - Each capture macro gets a macro grid of Metal5 straps running north to south, tied into the core grid.
      - The sign-off's grid and macros checks
-     - planned
+     - passed: the sign-off's grid and macros checks
    * - B3
      - With 0.7 ns of macro clock advance, a register at the pin gives 0.95 ns against the 1.10 ns that ``A_DIN`` hold and uncertainty need at the slow corner, a slack of -0.15 ns.
      - medium
      - The macro clock pins are planned about 1.0 ns ahead of the register tree (+0.14 ns by estimate), and hold is repaired at the slow and the fast corner.
      - The sign-off's slack check, hold at the slow and the fast corner on every macro input
-     - planned
+     - passed: the sign-off's slack check, hold +0.017 ns at worst over both modes and every corner (second full sign-off); each SRAM clock pin 0.85 to 1.17 ns ahead of its own registers
    * - B4
      - Straps sized for exactly 3% from ideal feed points leave nothing for the error of the activity estimate, and the chip's drop to the block's pins comes on top.
      - medium
      - No change to the limit, which is the block's own drop from its TopMetal1 pins. The straps are sized for about 2%, and the integration notes state the assumed feed points and that the chip's drop is outside the budget.
      - The sign-off's ir check at the workload's activity
-     - planned
+     - passed: the sign-off's ir check, 0.04% (VDD) and 0.06% (VSS) at 93.5 mW (second full sign-off)
    * - B5
      - ``A_DOUT`` drives at most 64 fF (about 340 um), and with full channel blockages about 36 of a north capture macro's 64 outputs, and the middle 100 um of each bank's pin edge, lie further than that from any free site.
      - medium
      - Partial blockages of about 40 to 50% density in the channels, and the read registers placed at their pins by script.
      - The sign-off's electrical check (capacitance on every ``A_DOUT`` net), register-to-pin distances in the floorplan report
-     - planned
+     - passed: the sign-off's electrical check on the routed block, read registers within 17 um of their pins
 
 Reset and crossing review
 -------------------------
@@ -118,28 +118,28 @@ Reset and crossing review
      - high
      - The working active set is readable as ``CORE_ACTIVE``, and a replica write to a transmitter in it is refused with ``apb_pslverr``. Revision B takes up its frequency words at a period start too.
      - ``+test=registers``
-     - planned
+     - passed: ``+test=registers``, including a replica write swept across a window's end
    * - C2
      - After a core reset alone the core runs on reset values while the APB registers read back the programmed settings, and nothing sends them again.
      - high
      - The settings are sent after either reset ends, and the core accepts no window until it has them.
      - ``+test=crossings``, ``+case=core_reset``
-     - planned
+     - passed: ``+test=crossings`` and ``+case=core_reset``
    * - C3
      - An asynchronous assertion of ``rst_n`` can clear an SRAM address or control register inside the macro's hold window and corrupt a stored word, which neither an edge-sampled model nor static timing shows.
      - high
      - The core reset is synchronized on assertion as well as release, so every register that drives a macro changes only at a clock edge and its reset paths are timed for recovery and removal. Those registers have no asynchronous reset from a raw input.
      - ``scripts/check_sram_inputs.py`` on the netlist (to be written), the sign-off's slack check (recovery and removal)
-     - planned
+     - passed: ``scripts/check_sram_inputs.py`` on the netlist (988 input bits) and the sign-off's slack check (recovery and removal)
    * - C4
      - ``presetn`` during a replica write can clear the APB-side address and data registers while the core still sees the request, and write zeros to word 0 or to a mixed address.
      - high
      - The crossing's address, data and direction registers have no reset and load only while request and acknowledge are both low.
      - ``+test=resets`` (reset swept over every cycle of a replica write, no other word changes)
-     - planned
+     - passed: ``+test=resets``
    * - C5
      - A reset of one domain alone returns its toggle to 0, or clears the receiving flops while the source stays at 1, and the other side sees an event that never happened.
      - medium
      - Receivers are reloaded from the synchronized toggle without an event during and just after the other domain's reset, and the APB domain sees the core reset asynchronously, before any toggle can change.
      - ``+test=crossings``
-     - planned
+     - passed: ``+test=crossings``

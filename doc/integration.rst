@@ -13,10 +13,9 @@ needs to place, connect, time and power the block.
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 1.5:1. The provisional core is about
-3.10 x 2.05 mm, and the die stays within 7 mm2. The outline is fixed at RTL
-freeze from the synthesized base netlist, and the LEF gives the final size
-(planned).
+The outline was fixed at RTL freeze from the synthesized base netlist. The
+die is 2,847.84 x 1,897.56 um (5.40 mm2, 1.50:1) around a core of
+2,838.24 x 1,890.00 um, and the abstract LEF gives it.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -34,7 +33,7 @@ freeze from the synthesized base netlist, and the LEF gives the final size
 
 The sample pins sit near the middle of the west edge, and the clock pins near
 the middle of the south edge. The block routes signals on Metal1 to Metal5 and
-its supply grid on Metal5 and TopMetal1. TopMetal2 is left free for the chip,
+its supply grid on Metal5 (over the macros) and TopMetal1. TopMetal2 is left free for the chip,
 which may route over the block on that layer only.
 
 Ports and timing budgets
@@ -43,8 +42,8 @@ Ports and timing budgets
 Every output comes from a register, and every input goes to a register with
 little or no logic in front of it. The budgets assume a ``sg13g2_buf_4``
 driving each input and 10 fF on each output. Port delays are measured from the
-mean arrival of the block's clock at its port registers. The Liberty views
-give the clock insertion delay for the chip's clock balancing (planned).
+mean arrival of the block's clock at its port registers. The Liberty views,
+one per corner, give the clock insertion delay for the chip's clock balancing.
 
 .. list-table:: Port timing at the slow corner
    :header-rows: 1
@@ -132,9 +131,11 @@ both resets directly, and every clock gate is open. ``scan_en`` at 1 shifts the
 chains.
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, split by
-clock domain and stitched in the layout. With about 24,600 flops (estimate) a
-chain holds about 770 flops. The chain list with its order and clock domain
-comes with the netlist (planned). Shift runs at 25 MHz on both clocks.
+clock domain and stitched in the layout. Chains 0 to 30 hold 620 or 621 flops
+on ``clk``, and chain 31 holds the 510 flops of ``pclk``. The chain list with
+its order and clock domain (``scan_chains.txt``) comes with the netlist. Each
+``scan_out`` is gated by ``test_mode``, so it is 0 in functional operation.
+Shift runs at 25 MHz on both clocks.
 
 Power
 -----
@@ -152,8 +153,9 @@ The static drop limit of 3% per rail applies to the block alone, measured
 from its TopMetal1 pins at the workload's activity. The block's grid is sized
 for about 2%. The chip's own drop to the block's pins is outside this budget
 and adds to it, so the chip's grid must keep its share of the total. The
-block draws about 100 mA per rail at 1.2 V (estimate), and the sign-off's
-power figure at the workload replaces this (planned).
+block draws 93.5 mW at the workload's activity (sign-off, typical corner),
+about 78 mA per rail, and its own static drop is 0.04% on VDD and 0.06% on
+VSS.
 
 The chip's TopMetal2 over the block must keep 5 um between lines where one is
 wider than 5 um and they run side by side for more than 50 um (the kit's rule
@@ -163,7 +165,8 @@ Deliverables
 ------------
 
 Each revision is delivered with the views below, built by the Makefile from
-the repository. None is built yet.
+the repository. Revision A's views are built by ``make flow`` into the flow
+folder; revision B's are not built yet.
 
 .. list-table:: Views per revision
    :header-rows: 1
@@ -173,22 +176,22 @@ the repository. None is built yet.
      - Status
    * - GDS
      - Full layout, merged with the kit's standard cells and SRAM macros
-     - planned
+     - revision A
    * - LEF
      - Outline, pins, obstructions on Metal1 to Metal5, TopMetal1 supply pins
-     - planned
+     - revision A
    * - Liberty
-     - Timing views of the block at the slow and the fast corner, functional mode
-     - planned
+     - Timing views of the block at the slow, typical and fast corners, functional mode
+     - revision A
    * - Netlist
      - Routed Verilog netlist with the scan chains stitched
-     - planned
+     - revision A
    * - SPEF
-     - Parasitics extracted from the final layout, at the slow and the fast corner
-     - planned
+     - Parasitics extracted from the final layout, one file per corner (the kit has one extraction model, so they are equal)
+     - revision A
    * - SDC
      - Constraints for the functional and scan shift modes
-     - planned
+     - revision A
 
 Each revision also comes with its timing and static drop reports, and
 revision B with a note of what the derotator changed in the placement.
@@ -205,8 +208,8 @@ Seen from the chip, the revisions differ in these points:
   Ketch-TSD interface, section Revision B: derotation.
 - The ``FREQ0`` to ``FREQ15`` registers are writable in revision B. In
   revision A they read 0 and ignore writes.
-- A transmitter pass takes 8,192 cycles in revision A and 8,320 in revision B
-  at 128 lag engines, so a full sequence takes about 9.0 and 9.1 ms
-  (estimate).
+- A transmitter pass takes 16,384 cycles in revision A and 16,448 in
+  revision B at 64 lag engines (testbench), so a full sequence takes about
+  17.7 ms and 17.8 ms.
 
-``ID[15:8]`` gives the number of lag engines, planned at 128.
+``ID[15:8]`` gives the number of lag engines, 64 in both revisions.

@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the specification's uncertainty, ideal clocks before the clock tree. Area is standard-cell area without the 13
-macros (1.951 mm2). Each row's record is named in the last column.
+macros (1.951 mm2). Each row's record is named by its title in the last column. Routed rows give the sign-off's
+slack on extracted wires where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - n/a
      - n/a
      - 0.145
-     - ``tracker_synthesis.rst``
+     - Tap tracker synthesized alone
    * - trial, 128 engines
      - 128
      - placement
@@ -38,7 +39,7 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - not run
      - not run
      - 2.805 (scan)
-     - ``trial_synthesis.rst``
+     - Trial synthesis and the lag-engine count
    * - trial, 64 engines
      - 64
      - synthesis
@@ -48,7 +49,7 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - n/a
      - n/a
      - 1.657
-     - ``trial_synthesis.rst``
+     - Trial synthesis and the lag-engine count
    * - trial, 32 engines
      - 32
      - synthesis
@@ -58,7 +59,7 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - n/a
      - n/a
      - 1.293
-     - ``trial_synthesis.rst``
+     - Trial synthesis and the lag-engine count
    * - placed base, 64 engines
      - 64
      - placement
@@ -68,7 +69,7 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - not run
      - not run
      - 2.035 (scan)
-     - ``placement_64.rst``
+     - Placement of the base block at 64 lag engines
    * - bench and mutants on the RTL
      - 64
      - RTL
@@ -78,14 +79,64 @@ macros (1.951 mm2). Each row's record is named in the last column.
      - n/a
      - n/a
      - n/a
-     - ``bench_mutants.rst``
+     - Testbench and mutants on the RTL
    * - first routing
      - 64
      - GDS
      - +0.652
      - 0
-     - -0.339
+     - -0.339 (a timing session without parasitics)
      - 0 after removing core Metal5 straps
      - 0
      - not recorded
-     - ``routing_first.rst``
+     - First routing of the base block
+   * - first full sign-off
+     - 64
+     - sign-off
+     - -0.857
+     - -8.77
+     - -0.308
+     - 0
+     - 3,052 (NW.b1)
+     - not recorded
+     - First full sign-off of the base block
+   * - bench second round
+     - 64
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Testbench and mutants on the RTL
+   * - RTL freeze
+     - 64
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.657 (1.946 scan)
+     - RTL freeze
+   * - second full sign-off, commit 44b09f1
+     - 64
+     - sign-off
+     - +0.577
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 2.194
+     - Second full sign-off of the base block
+   * - clock fix, clocks, slack and electrical only
+     - 64
+     - sign-off, three checks
+     - +0.303
+     - 0
+     - +0.039
+     - 0
+     - not run
+     - 2.19
+     - Second full sign-off of the base block
