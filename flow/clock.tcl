@@ -201,21 +201,43 @@ foreach inst [[block] getInsts] {
     dict lappend far_sinks [[$iterm getNet] getName] [list "[string map {\\ {}} [$inst getName]]/CLK" $x $y]
   }
 }
+# Far sinks of one leaf can lie on both sides of a macro, so they are grouped by distance first, and each group
+# gets its own buffer at its centre.
+set split_groups 0
 dict for {net sinks} $far_sinks {
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
+  set groups {}
   foreach sink $sinks {
     lassign $sink pin x y
-    lappend pins $pin
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_pin first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= [microns $clock_leaf_reach]} {
+        lset groups $index [concat [lindex $groups $index] [list $sink]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $sink]
+    }
   }
-  set location [list [expr {$sum_x / [llength $sinks] / [[block] getDbUnitsPerMicron]}] \
-    [expr {$sum_y / [llength $sinks] / [[block] getDbUnitsPerMicron]}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name clock_leaf -net_name clock_leaf
+  foreach group $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      lassign $sink pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $group] / [[block] getDbUnitsPerMicron]}] \
+      [expr {$sum_y / [llength $group] / [[block] getDbUnitsPerMicron]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name clock_leaf -net_name clock_leaf
+    incr split_groups
+  }
 }
-puts "clock: [dict size $far_sinks] leaves split for sinks beyond $clock_leaf_reach um"
+puts "clock: [dict size $far_sinks] leaves split into $split_groups buffers for sinks beyond $clock_leaf_reach um"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
