@@ -140,3 +140,13 @@ slack on extracted wires where it ran.
      - not run
      - 2.19
      - Second full sign-off of the base block
+   * - macro halo 4 um, bank gap 7.56 um
+     - 64
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 17 edges (51 after repair)
+     - 50
+     - n/a
+     - Macro spacing against NW.b1
