@@ -150,3 +150,13 @@ slack on extracted wires where it ran.
      - 50
      - n/a
      - Macro spacing against NW.b1
+   * - third full sign-off, commit 6365474
+     - 64
+     - sign-off, SIGNOFF PASS
+     - +0.303
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 2.172
+     - Third full sign-off of the base block
