@@ -53,8 +53,12 @@ synth: $(SYNTH_DIR)/files.f
 	$(call stage,1_synth,$(SYNTH_DIR)/files.f $$(cat $(SYNTH_DIR)/files.f) tools/synth.tcl $(FUNC_SDC),$(NETLIST),\
 	  $(call SYNTH_RUN,$(SYNTH_DIR),$(SYNTH_DIR)/files.f,ketch_tsd,$(PARAMETERS)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; cat $(SYNTH_DIR)/cell_counts.txt)
 
+# Revision B takes its pins from the pin file of the base floorplan (eco/derot.mk).
+PIN_FILE ?=
+export PIN_FILE
+
 floorplan: synth
-	$(call stage,2_floorplan,$(FLOW_DIR)/1_synth.sum $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl,$(FLOW_DIR)/2_floorplan.odb,\
+	$(call stage,2_floorplan,$(FLOW_DIR)/1_synth.sum $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl $(PIN_FILE),$(FLOW_DIR)/2_floorplan.odb,\
 	  $(call LAYOUT_RUN,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log) > /dev/null)
 
 pdn: floorplan
@@ -116,9 +120,13 @@ picture: final
 report: place
 	$(PYTHON) scripts/floorplan_report.py --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def | tee $(FLOW_DIR)/floorplan_report.txt
 
+# Revision B is held to the base block's floorplan, so that both have one outline, one set of pins and one
+# macro placement.
+OUTLINE_FLOORPLAN ?= $(FLOW_DIR)/2_floorplan.def
+
 check: place
 	$(PYTHON) scripts/check_floorplan.py --settings flow/ketch_tsd.tcl \
-	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def --chains $(FLOW_DIR)/scan_chains.txt
+	  --floorplan $(OUTLINE_FLOORPLAN) --placed $(FLOW_DIR)/4_place.def --chains $(FLOW_DIR)/scan_chains.txt
 
 # The routed block's own checks, on the final stage's report and the timing sessions of the views.
 check-layout: views
@@ -157,13 +165,14 @@ check-sram-inputs: synth
 signoff-function:
 	signoff run signoff/ketch_tsd.toml --only lock,design,bench,coverage,mutants
 
-# The whole sign-off of the base block, then the project's own checks of what it does not measure. Every check
-# runs, and the target fails at the end if any of them failed.
+# The whole sign-off of one revision (the base block unless SIGNOFF_VARIANT is derot), then the project's own
+# checks of what it does not measure. Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_VARIANT ?= base
 OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence
 signoff: gds views
 	@status=0; \
-	signoff run signoff/ketch_tsd.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ketch_tsd.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; done; \
 	exit $$status
 
@@ -177,7 +186,7 @@ FORCE:
 # Targets that the sign-off command does not judge, on the final layout and on the sign-off's own results.
 FINAL_DEF ?= $(FLOW_DIR)/8_final.def
 FINAL_GDS ?= $(FLOW_DIR)/ketch_tsd.gds
-SIGNOFF_RESULTS ?= $(BUILD_DIR)/signoff/ketch_tsd-base
+SIGNOFF_RESULTS ?= $(BUILD_DIR)/signoff/ketch_tsd-$(SIGNOFF_VARIANT)
 KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
@@ -186,7 +195,7 @@ KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 project-checks: check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit
 
 check-outline:
-	$(PYTHON) scripts/check_floorplan.py --settings flow/ketch_tsd.tcl --floorplan $(FLOW_DIR)/2_floorplan.def --final $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/ketch_tsd.tcl --floorplan $(OUTLINE_FLOORPLAN) --final $(FINAL_DEF)
 
 # The segment currents come from the sign-off's static drop analysis at the workload's power.
 check-strap-current:

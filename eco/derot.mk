@@ -65,3 +65,23 @@ derot-lint: derot-rtl
 	  $$(ls $(DEROT_RTL)/*.sv | grep -v '/ketch_pkg.sv$$' | tr '\n' ' ') $(DEROT_LINT_MODELS); hierarchy -check -top ketch_tsd" \
 	  > /dev/null || { tail -20 $(DEROT_DIR)/lint/yosys.log; echo "derot-lint: Yosys failed on $(DEROT_RTL)"; exit 1; }
 	@echo "derot-lint: Yosys elaborates $(DEROT_RTL)"
+
+# LAYOUT
+# Revision B runs the base block's flow on the patched copy, in folders of its own. The floorplan script is the
+# same, so the outline and macro placement are too, and the pins are taken from the base floorplan. The checks
+# hold all three to the base floorplan. Its
+# sign-off compares the routed layout with the base block's final one ([frozen] in signoff/derot.toml).
+# The layout tool runs on four threads here, the count at which revision B's layout was first built, so that it
+# repeats exactly.
+DEROT_THREADS := 4
+DEROT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=designs/ketch_tsd_derot.json SYNTH_DIR=$(DEROT_DIR)/synth \
+  FLOW_DIR=$(DEROT_DIR)/flow NETCHECK_DIR=$(DEROT_DIR)/netcheck OUTLINE_FLOORPLAN=$(FLOW_DIR)/2_floorplan.def \
+  PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS)
+
+.PHONY: derot-flow derot-signoff
+
+derot-flow: derot-rtl floorplan
+	$(DEROT_MAKE) flow
+
+derot-signoff: derot-rtl final
+	$(DEROT_MAKE) signoff

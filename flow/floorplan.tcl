@@ -103,21 +103,44 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # PINS
 # Sample stream on the west edge in the capture strip's mid-height gap, report stream and register port on the
 # east edge, clocks, resets and test on the south edge under the engine array with the clock root in the middle.
-set_io_pin_constraint -region left:[expr {$core_y + $sram_width + 20}]-[expr {$core_y + $capture_top - 20}] \
-  -pin_names {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tready}
-set_io_pin_constraint -region right:[expr {$die_height / 2 + 20}]-[expr {$die_height - 60}] \
-  -pin_names {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}
-set_io_pin_constraint -region right:60-[expr {$die_height / 2 - 20}] \
-  -pin_names {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}
-set south_first [expr {$core_x + $array_x + 30}]
-set south_last [expr {$core_x + $accumulator_x - 30}]
-set clock_x [expr {$die_width / 2}]
-set_io_pin_constraint -region bottom:[expr {$clock_x - 60}]-[expr {$clock_x + 60}] \
-  -pin_names {rst_n pclk presetn scan_en test_mode}
-set_io_pin_constraint -region bottom:$south_first-[expr {$clock_x - 80}] -pin_names {scan_in[*]}
-set_io_pin_constraint -region bottom:[expr {$clock_x + 80}]-$south_last -pin_names {scan_out[*]}
-place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+# The pin placer orders pins by the netlist, so revision B would get its own order. It takes the base block's
+# pins instead, from the pin file that the base floorplan writes.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  source $::env(PIN_FILE)
+} else {
+  set_io_pin_constraint -region left:[expr {$core_y + $sram_width + 20}]-[expr {$core_y + $capture_top - 20}] \
+    -pin_names {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tready}
+  set_io_pin_constraint -region right:[expr {$die_height / 2 + 20}]-[expr {$die_height - 60}] \
+    -pin_names {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}
+  set_io_pin_constraint -region right:60-[expr {$die_height / 2 - 20}] \
+    -pin_names {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}
+  set south_first [expr {$core_x + $array_x + 30}]
+  set south_last [expr {$core_x + $accumulator_x - 30}]
+  set clock_x [expr {$die_width / 2}]
+  set_io_pin_constraint -region bottom:[expr {$clock_x - 60}]-[expr {$clock_x + 60}] \
+    -pin_names {rst_n pclk presetn scan_en test_mode}
+  set_io_pin_constraint -region bottom:$south_first-[expr {$clock_x - 80}] -pin_names {scan_in[*]}
+  set_io_pin_constraint -region bottom:[expr {$clock_x + 80}]-$south_last -pin_names {scan_out[*]}
+  place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -force_to_die_boundary
+  place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+}
+
+# Each signal pin's layer, centre and size, for revision B.
+set dbu [[block] getDbUnitsPerMicron]
+set pin_file [open $flow_dir/2_floorplan_pins.tcl w]
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+      set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+      puts $pin_file [format "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" \
+        [$bterm getName] [[$box getTechLayer] getName] $x $y $width $height]
+    }
+  }
+}
+close $pin_file
 
 # SCAN FLOPS
 # Flops become scan flops here, before the power grid, where the odb swap is safe.

@@ -32,11 +32,15 @@ report_worst_slack -min
 report_tns
 
 # The incremental routes can take a repaired net round a detour, where its new driver is too weak (a buf_1
-# driving 390 fF on the accumulator read path), so setup and limits get a second round on the updated routes.
-if {[sta::worst_slack -max] < $setup_margin} {
+# driving 390 fF on the accumulator read path), or a clock net round one, which moves its leaves' arrivals. So
+# setup, hold and the limits get further rounds on the updated routes, three at most.
+set round 0
+while {$round < 3 && ([sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0.0)} {
+  incr round
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/6_route_congestion_repair.rpt
   estimate_parasitics -global_routing

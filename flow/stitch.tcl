@@ -54,16 +54,15 @@ foreach inst [[block] getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   lappend flops_of($domain) [list $inst $x $y]
 }
+if {![info exists flops_of(clk)] || ![info exists flops_of(pclk)]} {
+  error "stitch: no scan flop on clk or on pclk"
+}
 set flop_total [expr {[llength $flops_of(clk)] + [llength $flops_of(pclk)]}]
 
-# The APB domain gets its share of the chains, at least one. The shift constraints give the last scan port alone
-# to pclk, so a second APB chain must stop the flow here.
-set pclk_chains [expr {max(1, round($scan_chain_count * [llength $flops_of(pclk)] / double($flop_total)))}]
-if {$pclk_chains != 1} {
-  error "stitch: $pclk_chains chains on pclk, and the shift constraints give it only the last scan port"
-}
-set chains_of(pclk) $pclk_chains
-set chains_of(clk) [expr {$scan_chain_count - $pclk_chains}]
+# The shift constraints give the last scan port alone to pclk, in both revisions, so the APB domain is one chain
+# however many flops it has. Revision B's frequency registers make that chain longer than the core's.
+set chains_of(pclk) 1
+set chains_of(clk) [expr {$scan_chain_count - 1}]
 
 # ORDER
 # A domain's flops are cut into strips of equal count from west to east. A strip is cut into an even number of

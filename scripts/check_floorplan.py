@@ -168,6 +168,17 @@ def check_final(check, figures, floorplan):
     check.expect(figures["counted"] > 0 and figures["utilization"] < 1.0,
                  f"final: utilization {100 * figures['utilization']:.2f} % of {figures['counted']} cells")
 
+    # Macros and pins stay where the floorplan put them. Revision B is held to the base block's floorplan.
+    moved = sorted(name for name in set(floorplan["macros"]) | set(figures["macros"])
+                   if figures["macros"].get(name) != floorplan["macros"].get(name))
+    check.expect(not moved, f"final: {len(moved)} macros differ from the floorplan in place, first {moved[:3]}")
+    turned = sorted(path for path in set(floorplan["orientation"]) | set(figures["orientation"])
+                    if figures["orientation"].get(path, (None, None))[:2] != floorplan["orientation"].get(path, (None, None))[:2])
+    check.expect(not turned, f"final: {len(turned)} macros differ from the floorplan in orientation, first {turned[:3]}")
+    pins_moved = sorted(name for name in set(floorplan["pin_sides"]) | set(figures["pin_sides"])
+                        if figures["pin_sides"].get(name) != floorplan["pin_sides"].get(name))
+    check.expect(not pins_moved, f"final: {len(pins_moved)} pins differ from the floorplan, first {pins_moved[:3]}")
+
 
 def check_scan(check, design):
     flops = {name: component for name, component in design["components"].items() if report.FLOP_MASTER.match(component["master"])}
@@ -320,7 +331,7 @@ def check_chain_list(check, path, chains, domain_of):
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(description="Holds a placed or final layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
-    parser.add_argument("--floorplan", required=True, help="floorplan DEF, with the base netlist and the channel blockages")
+    parser.add_argument("--floorplan", required=True, help="base floorplan DEF, with the base netlist and the channel blockages")
     parser.add_argument("--placed", help="placed DEF, held to the floorplan and scan targets")
     parser.add_argument("--final", help="final DEF, held to the outline, utilization and pin targets; its figures are printed")
     parser.add_argument("--chains", help="scan chain list of the stitching, held to the chains traced in the placed DEF")
