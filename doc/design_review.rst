@@ -74,7 +74,7 @@ Plan review
      - high
      - Capture and cancellation logic go into the capture strip (about 43%), and no area is held empty. The middle runs about 59% (A) and 65% (B).
      - Floorplan report (density per region at every placement), ``scripts/check_floorplan.py``
-     - measured: capture strip 46.5%, engine array 64.8%, accumulator strip 33.7%, control zone 64.4% at 64 engines; the engine array runs above the plan's 59% and routes without overflow
+     - measured: capture strip 46.5%, engine array 64.8%, accumulator strip 33.7%, control zone 64.4% at 64 engines; the engine array runs above the plan's 59% and routes without overflow. Revision B placed at 49.0%, 70.4%, 39.1% and 70.7% (first layout of revision B), above the plan's 65% in the middle, and routes without overflow or router violation
    * - B2
      - Turned R90 or R270, a capture macro's Metal4 supply strips run east to west beside the Metal5 straps, which can miss every strip and leave the four macros unconnected.
      - high

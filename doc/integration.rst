@@ -131,8 +131,11 @@ both resets directly, and every clock gate is open. ``scan_en`` at 1 shifts the
 chains.
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, split by
-clock domain and stitched in the layout. Chains 0 to 30 hold 620 or 621 flops
-on ``clk``, and chain 31 holds the 510 flops of ``pclk``. The chain list with
+clock domain and stitched in the layout. Chains 0 to 30 hold the flops of
+``clk`` and chain 31 those of ``pclk``: 620 or 621 and 510 in revision A, 655
+or 656 and 1,278 in revision B, whose frequency registers are on ``pclk``.
+Loading a pattern therefore takes 1,278 shift cycles in revision B and 621 in
+revision A. The chain list with
 its order and clock domain (``scan_chains.txt``) comes with the netlist. Each
 ``scan_out`` is gated by ``test_mode``, so it is 0 in functional operation.
 Shift runs at 25 MHz on both clocks.

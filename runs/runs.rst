@@ -160,3 +160,33 @@ slack on extracted wires where it ran.
      - 0
      - 2.172
      - Third full sign-off of the base block
+   * - fourth full sign-off, make signoff from a clean clone of b79404d
+     - 64
+     - sign-off, SIGNOFF PASS
+     - +0.303
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 2.172
+     - Fourth full sign-off of the base block: make signoff in one call
+   * - revision B, first layout attempts
+     - 64
+     - placement (stitch), then global route
+     - -1.173 at global route
+     - n/a
+     - -0.484 at global route
+     - 0
+     - not run
+     - n/a
+     - First layout of revision B
+   * - revision B, commit 45683ed (flow's own extraction)
+     - 64
+     - GDS
+     - +0.298
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 2.386
+     - First layout of revision B
