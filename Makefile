@@ -19,7 +19,7 @@ FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: signoff all flow synth floorplan pdn place cts route eco final gds views picture report check early clean-flow check-layout check-lag-engines check-sram-inputs signoff-function ci
+.PHONY: signoff all flow synth floorplan pdn place cts route eco final gds views picture run-pictures report check early clean-flow check-layout check-lag-engines check-sram-inputs signoff-function ci
 
 all: flow
 
@@ -116,6 +116,11 @@ views: final
 picture: final
 	$(call stage,picture,$(FLOW_DIR)/8_final.sum flow/picture.tcl,$(FLOW_DIR)/8_final.png,\
 	  PICTURE_STAGE=8_final $(call PICTURE_RUN,flow/picture.tcl,$(FLOW_DIR)/picture.log) > /dev/null)
+
+# The layout pictures that the records keep, reduced to 64 colours.
+run-pictures: picture derot-flow
+	convert $(FLOW_DIR)/8_final.png -strip -colors 64 runs/routed.png
+	convert $(DEROT_DIR)/flow/8_final.png -strip -colors 64 runs/routed_derot.png
 
 report: place
 	$(PYTHON) scripts/floorplan_report.py --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def | tee $(FLOW_DIR)/floorplan_report.txt

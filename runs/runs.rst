@@ -6,6 +6,9 @@ the specification's uncertainty, ideal clocks before the clock tree. Area is sta
 macros (1.951 mm2). Each row's record is named by its title in the last column. Routed rows give the sign-off's
 slack on extracted wires where it ran.
 
+The pictures ``routed.png`` (base block) and ``routed_derot.png`` (revision B) are the final layouts, written
+here by ``make run-pictures``.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 12 8 8 8 8 8 10 14
