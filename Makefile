@@ -78,13 +78,15 @@ route: cts
 	  $(call LAYOUT_RUN,flow/route.tcl,$(FLOW_DIR)/6_route.log) > /dev/null)
 
 # Each mode and corner is timed and repaired in a session of its own, on the previous session's layout. The slow
-# functional session comes last, so that setup is repaired after every hold buffer is in.
+# functional session comes last, so that setup is repaired after every hold buffer is in. A run is MODE:CORNER,
+# or MODE:CORNER:RC, where RC max or min scales the extracted capacitance as the sign-off's corners do.
 ECO_RUNS := func:fast shift:fast shift:slow func:slow
 eco: route
-	$(call stage,7_eco,$(FLOW_DIR)/6_route.sum $(FLOW_SETUP) flow/eco.tcl $(HOOK_ECO),$(FLOW_DIR)/7_eco.odb,\
+	$(call stage,7_eco,$(FLOW_DIR)/6_route.sum $(FLOW_SETUP) flow/eco.tcl scripts/scale_spef.py $(HOOK_ECO),$(FLOW_DIR)/7_eco.odb,\
 	  from=6_route; for run in $(ECO_RUNS); do \
-	    MODE=$${run%%:*} CORNER=$${run##*:} ECO_FROM=$$from \
-	      $(call LAYOUT_RUN,flow/eco.tcl,$(FLOW_DIR)/7_eco_$${run%%:*}_$${run##*:}.log) > /dev/null; from=7_eco; done)
+	    set -- $$(echo $$run | tr : ' '); \
+	    MODE=$$1 CORNER=$$2 RC=$${3:-} ECO_FROM=$$from \
+	      $(call LAYOUT_RUN,flow/eco.tcl,$(FLOW_DIR)/7_eco_$$(echo $$run | tr : _).log) > /dev/null; from=7_eco; done)
 
 final: eco
 	$(call stage,8_final,$(FLOW_DIR)/7_eco.sum $(FLOW_SETUP) flow/final.tcl $(HOOK_FINAL),$(FLOW_DIR)/8_final.odb,\
@@ -174,10 +176,11 @@ signoff-function:
 # checks of what it does not measure. Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VARIANT ?= base
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence
 signoff: gds views
 	@status=0; \
-	signoff run signoff/ketch_tsd.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ketch_tsd.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; done; \
 	exit $$status
 

@@ -74,9 +74,14 @@ derot-lint: derot-rtl
 # The layout tool runs on four threads here, the count at which revision B's layout was first built, so that it
 # repeats exactly.
 DEROT_THREADS := 4
+
+# The sign-off read revision B's worst setup path, a long acc_rdata net, 0.3 ns worse than the flow's nominal
+# extraction, so its ECO goes on with a slow session at the sign-off's maximum RC. Fast sessions at the minimum
+# RC then repair the hold that the setup repair took.
+DEROT_ECO_RUNS = $(ECO_RUNS) func:slow:max func:fast:min shift:fast:min
 DEROT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=designs/ketch_tsd_derot.json SYNTH_DIR=$(DEROT_DIR)/synth \
   FLOW_DIR=$(DEROT_DIR)/flow NETCHECK_DIR=$(DEROT_DIR)/netcheck OUTLINE_FLOORPLAN=$(FLOW_DIR)/2_floorplan.def \
-  PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS)
+  PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS) ECO_RUNS="$(DEROT_ECO_RUNS)"
 
 .PHONY: derot-flow derot-signoff
 

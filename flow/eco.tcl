@@ -2,6 +2,15 @@ source flow/setup.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set session ${mode}_$corner
+
+# The sign-off takes the extraction rules as nominal, and times its slow corner at maximum RC and its fast corner
+# at minimum RC, with the capacitance times 1.12 and 0.88. A session given RC max or min does the same.
+set rc [expr {[info exists ::env(RC)] ? $::env(RC) : ""}]
+if {$rc ne ""} {
+  set rc_scale [dict get {max 1.12 min 0.88} $rc]
+  append session _$rc
+}
+
 load_stage $::env(ECO_FROM)
 set ::clock_tree_built 1
 read_constraints $mode
@@ -16,8 +25,21 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # corner's have tens of nanoseconds in hand, and a miss there is a constraint to look at, not a path to buffer.
 set repair_setup [expr {$mode eq "func" && $corner eq "slow"}]
 
+proc read_session_parasitics {} {
+  set spef $::flow_dir/7_eco_$::session.spef
+  if {$::rc eq ""} {
+    read_routed_parasitics $spef
+    return
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef.nominal
+  puts [exec python3 scripts/scale_spef.py $spef.nominal $spef $::rc_scale]
+  file delete $spef.nominal
+  read_spef $spef
+}
+
 proc open_items {} {
-  read_routed_parasitics $::flow_dir/7_eco_$::session.spef
+  read_session_parasitics
   set items {}
   if {$::repair_setup && [sta::worst_slack -max] < $::routed_setup_margin} {
     lappend items setup
