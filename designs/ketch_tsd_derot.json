@@ -68,6 +68,10 @@
       "+case=workload_b",
       "+case=derot",
       "+case=single_b",
+      "+case=midperiod_b",
+      "+case=drop_b",
+      "+case=core_reset_b",
+      "+case=apb_reset_b",
       "+test=resets +seed=1 +base=single_b",
       "+test=crossings +seed=2 +base=single_b",
       "+test=registers"

@@ -184,6 +184,11 @@ WORKLOAD_PATHS = {
 }
 
 
+# Revision B runs some of revision A's cases again with its frequency words at zero, under the same name and _b.
+def revised(name, revision):
+    return name if revision == 1 else f'{name}_b'
+
+
 def workload_case(threshold, revision=1):
     name = 'workload' if revision == 1 else 'workload_b'
     freqs = WORKLOAD_FREQS if revision == 2 else None
@@ -244,8 +249,8 @@ MIDPERIOD_PATHS = {
 }
 
 
-def midperiod_case(threshold):
-    case = Case('midperiod', seed=404)
+def midperiod_case(threshold, revision=1):
+    case = Case(revised('midperiod', revision), seed=404, revision=revision)
     case.load_replicas([4, 9])
     case.program(0, [4], period=2, shift=14, threshold=threshold)
     case.write(1, km.ACTIVE, mask([4, 9]))
@@ -255,10 +260,10 @@ def midperiod_case(threshold):
     return case
 
 
-def midperiod():
-    probe = run(midperiod_case(0))
+def midperiod(revision=1):
+    probe = run(midperiod_case(0, revision))
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
-    case = midperiod_case(weakest // 4)
+    case = midperiod_case(weakest // 4, revision)
     model = run(case)
     expect_picks(case, model, [[4], [4], [9, 4]])
     return case, model
@@ -274,8 +279,8 @@ DROPPED_PATHS = {
 DROP_BEATS = 200
 
 
-def drop_case(threshold):
-    case = Case('drop', seed=505)
+def drop_case(threshold, revision=1):
+    case = Case(revised('drop', revision), seed=505, revision=revision)
     case.load_replicas([0])
     case.program(0, [0], period=3, shift=14, threshold=threshold)
     case.add_window(DROP_PATHS, noise=90)
@@ -287,10 +292,10 @@ def drop_case(threshold):
     return case
 
 
-def drop():
-    probe = run(drop_case(0))
+def drop(revision=1):
+    probe = run(drop_case(0, revision))
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
-    case = drop_case(weakest // 4)
+    case = drop_case(weakest // 4, revision)
     model = run(case)
     expect_picks(case, model, [[0]] * 3)
     if model.drop_count != DROP_BEATS:
@@ -308,8 +313,8 @@ INTERRUPTED_PATHS = {
 }
 
 
-def core_reset_case(threshold):
-    case = Case('core_reset', seed=606)
+def core_reset_case(threshold, revision=1):
+    case = Case(revised('core_reset', revision), seed=606, revision=revision)
     case.load_replicas([6, 10])
     case.program(0, [6, 10], period=2, shift=14, threshold=threshold)
     case.add_window(INTERRUPTED_PATHS, noise=90)
@@ -318,10 +323,10 @@ def core_reset_case(threshold):
     return case
 
 
-def core_reset():
-    probe = run(core_reset_case(0))
+def core_reset(revision=1):
+    probe = run(core_reset_case(0, revision))
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
-    case = core_reset_case(weakest // 4)
+    case = core_reset_case(weakest // 4, revision)
     model = run(case)
     expect_picks(case, model, [[6, 10]])
     return case, model
@@ -333,8 +338,8 @@ APB_RESET_PATHS = {
 }
 
 
-def apb_reset_case(threshold):
-    case = Case('apb_reset', seed=707)
+def apb_reset_case(threshold, revision=1):
+    case = Case(revised('apb_reset', revision), seed=707, revision=revision)
     active = [2, 13]
     case.load_replicas(active)
     case.program(0, active, period=2, shift=14, threshold=threshold)
@@ -345,10 +350,10 @@ def apb_reset_case(threshold):
     return case
 
 
-def apb_reset():
-    probe = run(apb_reset_case(0))
+def apb_reset(revision=1):
+    probe = run(apb_reset_case(0, revision))
     weakest = min(min(entry['strengths'].values()) for entry in probe.stages)
-    case = apb_reset_case(weakest // 4)
+    case = apb_reset_case(weakest // 4, revision)
     model = run(case)
     expect_picks(case, model, [[13, 2], [13]])
     return case, model
@@ -446,6 +451,10 @@ CASES = {
     'derot': derot,
     'single_b': single_b,
     'workload_b': lambda: workload(revision=2),
+    'midperiod_b': lambda: midperiod(revision=2),
+    'drop_b': lambda: drop(revision=2),
+    'core_reset_b': lambda: core_reset(revision=2),
+    'apb_reset_b': lambda: apb_reset(revision=2),
 }
 
 
