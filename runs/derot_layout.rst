@@ -30,7 +30,7 @@ pin placer orders pins by the netlist. The base floorplan now writes each pin's 
 file, and revision B places its pins from it. The pins then matched the base floorplan's, and the base
 floorplan's DEF did not change.
 
-The last run (commit ``45683ed``) placed the pins from the base block's file and needed no extra repair round:
+The run of commit ``45683ed`` placed the pins from the base block's file and needed no extra repair round:
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +60,18 @@ The last run (commit ``45683ed``) placed the pins from the base block's file and
      - 63.64%
      - 69.91%
 
-The flow's timing comes from its own extraction. The sign-off's figures are in the record of revision B's
-sign-off. ``check_layout`` passed with no failure, ``check_floorplan`` passed 613 items with the final macros,
-their orientation, the pins and the outline equal to the base floorplan's, and the scan shift (32 chains), the
-four-state reset simulation and the equivalence check (4,390 compare points) passed on the routed netlist.
+The flow's timing comes from its own extraction, and the sign-off read that layout's setup 0.30 ns worse (the
+record Sign-off of revision B). Revision B's ECO now ends with three more sessions: the slow corner at the
+sign-off's maximum RC (the extracted capacitance times 1.12), which took setup from +0.039 to +0.219 ns there
+with 107 cells added or changed, then the functional and the shift mode at the fast corner at minimum RC (times
+0.88), which took hold from +0.029 back to +0.103 ns. That layout gave +0.344 ns setup and +0.102 ns hold in the
+flow's own sessions, 125,866 cells and 69.92%, with the same densities to 0.1 point. The base block's ECO is
+unchanged.
+
+On both layouts ``check_layout`` passed with no failure, ``check_floorplan`` passed 613 items with the final
+macros, their orientation, the pins and the outline equal to the base floorplan's, and the scan shift (32
+chains), the four-state reset simulation and the equivalence check (4,390 compare points) passed on the routed
+netlist.
 
 What the drop changed in the placement, region by region in the final layouts (cell area over free area):
 
