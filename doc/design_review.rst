@@ -86,13 +86,13 @@ Plan review
      - medium
      - The macro clock pins are planned about 1.0 ns ahead of the register tree (+0.14 ns by estimate), and hold is repaired at the slow and the fast corner.
      - The sign-off's slack check, hold at the slow and the fast corner on every macro input
-     - passed: the sign-off's slack check, hold +0.039 ns at worst over both modes and every corner (third full sign-off); each SRAM clock pin 0.85 to 1.17 ns ahead of its own registers
+     - passed: the sign-off's slack check, hold +0.039 ns at worst over both modes and every corner (third and fourth full sign-off), +0.036 ns in revision B (sign-off of revision B); each SRAM clock pin 0.85 to 1.17 ns ahead of its own registers
    * - B4
      - Straps sized for exactly 3% from ideal feed points leave nothing for the error of the activity estimate, and the chip's drop to the block's pins comes on top.
      - medium
      - No change to the limit, which is the block's own drop from its TopMetal1 pins. The straps are sized for about 2%, and the integration notes state the assumed feed points and that the chip's drop is outside the budget.
      - The sign-off's ir check at the workload's activity
-     - passed: the sign-off's ir check, 0.08% (VDD) and 0.06% (VSS) at 93.0 mW (third full sign-off)
+     - passed: the sign-off's ir check, 0.08% (VDD) and 0.06% (VSS) at 93.0 mW (third and fourth full sign-off), 0.06% and 0.14% at 98.4 mW in revision B (sign-off of revision B)
    * - B5
      - ``A_DOUT`` drives at most 64 fF (about 340 um), and with full channel blockages about 36 of a north capture macro's 64 outputs, and the middle 100 um of each bank's pin edge, lie further than that from any free site.
      - medium

@@ -156,9 +156,10 @@ The static drop limit of 3% per rail applies to the block alone, measured
 from its TopMetal1 pins at the workload's activity. The block's grid is sized
 for about 2%. The chip's own drop to the block's pins is outside this budget
 and adds to it, so the chip's grid must keep its share of the total. The
-block draws 93.5 mW at the workload's activity (sign-off, typical corner),
-about 78 mA per rail, and its own static drop is 0.04% on VDD and 0.06% on
-VSS.
+base block draws 93.0 mW at the workload's activity (sign-off, typical
+corner), 77.5 mA per rail, and its own static drop is 0.08% on VDD and 0.06%
+on VSS (fourth full sign-off of the base block). Revision B draws 98.4 mW,
+and its drop is 0.06% on VDD and 0.14% on VSS (sign-off of revision B).
 
 The chip's TopMetal2 over the block must keep 5 um between lines where one is
 wider than 5 um and they run side by side for more than 50 um (the kit's rule
@@ -168,8 +169,9 @@ Deliverables
 ------------
 
 Each revision is delivered with the views below, built by the Makefile from
-the repository. Revision A's views are built by ``make flow`` into the flow
-folder; revision B's are not built yet.
+the repository. Revision A's views are built by ``make flow`` into
+``build/flow/views``, and revision B's by ``make derot-flow`` into
+``build/derot/flow/views``.
 
 .. list-table:: Views per revision
    :header-rows: 1
@@ -179,25 +181,26 @@ folder; revision B's are not built yet.
      - Status
    * - GDS
      - Full layout, merged with the kit's standard cells and SRAM macros
-     - revision A
+     - both revisions
    * - LEF
      - Outline, pins, obstructions on Metal1 to Metal5, TopMetal1 supply pins
-     - revision A
+     - both revisions
    * - Liberty
      - Timing views of the block at the slow, typical and fast corners, functional mode
-     - revision A
+     - both revisions
    * - Netlist
      - Routed Verilog netlist with the scan chains stitched
-     - revision A
+     - both revisions
    * - SPEF
      - Parasitics extracted from the final layout, one file per corner (the kit has one extraction model, so they are equal)
-     - revision A
+     - both revisions
    * - SDC
      - Constraints for the functional and scan shift modes
-     - revision A
+     - both revisions
 
 Each revision also comes with its timing and static drop reports, and
-revision B with a note of what the derotator changed in the placement.
+revision B with a note of what the derotator changed in the placement (the
+run record First layout of revision B).
 
 Revisions
 ---------

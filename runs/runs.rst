@@ -193,3 +193,23 @@ here by ``make run-pictures``.
      - 0
      - 2.386
      - First layout of revision B
+   * - revision B sign-off, commit 45683ed
+     - 64
+     - sign-off, SIGNOFF FAIL (slack, mutants, record)
+     - -0.005
+     - -0.005
+     - +0.037
+     - 0
+     - 0
+     - 2.386
+     - Sign-off of revision B
+   * - revision B sign-off, commit d4bfaa5
+     - 64
+     - sign-off, SIGNOFF PASS
+     - +0.286
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.386
+     - Sign-off of revision B
