@@ -57,6 +57,6 @@ The project's checks passed in the same call:
    PASS every strap and strap via within the kit's DC current density limits (worst 5.7% of TopMetal1's)
    PASS no shape on TopMetal2 or TopVia2
    PASS no set_max_transition -clock_path, so no clock-path slew limit to measure
-   SCAN PASS (32 chains, 2,812 shift cycles)   XPROP PASS   eqcheck: EQUIVALENT, 4,390 compare points, 92 s
+   SCAN PASS (32 chains, 2,812 shift cycles)   XPROP PASS   equivalence check: EQUIVALENT, 4,390 compare points, 92 s
 
 The kit's extra DRC rules were not run, as for the base block.

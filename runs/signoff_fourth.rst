@@ -29,8 +29,12 @@ The project's checks, in the same call:
    PASS every strap and strap via within the kit's DC current density limits (worst 5.0% of TopMetal1's)
    PASS no shape on TopMetal2 or TopVia2
    PASS no set_max_transition -clock_path, so no clock-path slew limit to measure
-   SCAN PASS (32 chains, 1,498 shift cycles)   XPROP PASS   eqcheck: EQUIVALENT, 4,390 compare points, 95 s
+   SCAN PASS (32 chains, 1,498 shift cycles)   XPROP PASS   equivalence check: EQUIVALENT, 4,390 compare points, 95 s
 
-The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release of this size). The
+The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release of this size). In a
+run of the DRC check alone, with a copy of the configuration that turned them on, on the same GDS, the main
+decks ran to their end and the extra deck had not finished when the sign-off's 180-minute time-out stopped it
+(``ERROR drc: klayout had not finished after 180 minutes``), 3 hours 17 minutes after the run began. That run
+gave no verdict on either. The
 final utilization is 63.64%. The records of the first three runs gave 64.3%, which was not a figure of this
 layout.

@@ -26,7 +26,7 @@ The project's own checks then ran on the same layout and on this run's current f
    PASS every strap and strap via within the kit's DC current density limits (worst 5.0% of TopMetal1's)
    PASS no shape on TopMetal2 or TopVia2
    PASS no set_max_transition -clock_path, so no clock-path slew limit to measure
-   SCAN PASS (32 chains)   XPROP PASS   eqcheck: verdict EQUIVALENT, 4390 compare points, 100 s
+   SCAN PASS (32 chains)   XPROP PASS   equivalence check: EQUIVALENT, 4390 compare points, 100 s
 
 These are the sign-off command and the checks that ``make signoff`` runs, each started on its own on a layout
 that was already built; the ``make signoff`` target was not run from end to end in one call.
