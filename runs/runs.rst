@@ -213,3 +213,13 @@ here by ``make run-pictures``.
      - 0
      - 2.386
      - Sign-off of revision B
+   * - DRC alone with the kit's extra rules, base block's GDS
+     - 64
+     - sign-off, drc only (ERROR, time-out)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no verdict after 180 minutes
+     - n/a
+     - Fourth full sign-off of the base block: make signoff in one call
