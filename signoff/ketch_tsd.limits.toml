@@ -62,9 +62,11 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # GOALS
+# The outline was fixed at RTL freeze: 57% utilization of the base netlist gives a die of 2847.84 x 1897.56 um
+# (1.50:1), inside the 7 mm2 that the whole outline may take. Both revisions keep it.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000                   # the whole outline stays within 7 mm2
+max = 5404000
 
 [[goal]]
 figure = "pass_cycles"          # one transmitter pass over 512 delays, recorded
