@@ -19,7 +19,7 @@ FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: signoff all flow synth floorplan pdn place cts route eco final gds views picture run-pictures report check early clean-flow check-layout check-lag-engines check-sram-inputs signoff-function ci
+.PHONY: signoff signoff-revision all flow synth floorplan pdn place cts route eco final gds views picture run-pictures report check early clean-flow check-layout check-lag-engines check-sram-inputs signoff-function ci
 
 all: flow
 
@@ -77,10 +77,13 @@ route: cts
 	$(call stage,6_route,$(FLOW_DIR)/5_cts.sum $(FLOW_SETUP) flow/route.tcl $(HOOK_ROUTE),$(FLOW_DIR)/6_route.odb,\
 	  $(call LAYOUT_RUN,flow/route.tcl,$(FLOW_DIR)/6_route.log) > /dev/null)
 
-# Each mode and corner is timed and repaired in a session of its own, on the previous session's layout. The slow
-# functional session comes last, so that setup is repaired after every hold buffer is in. A run is MODE:CORNER,
-# or MODE:CORNER:RC, where RC max or min scales the extracted capacitance as the sign-off's corners do.
-ECO_RUNS := func:fast shift:fast shift:slow func:slow
+# Each mode and corner is timed and repaired in a session of its own, on the previous session's layout. A run is
+# MODE:CORNER, or MODE:CORNER:RC, where RC max or min scales the extracted capacitance as the sign-off's corners
+# do. The first four sessions time the nominal extraction, and the slow functional one repairs setup after every
+# hold buffer is in. The sign-off read a long accumulator read net 0.3 ns slower than the nominal extraction, so
+# a slow session at the maximum RC follows, and fast sessions at the minimum RC then repair the hold that its
+# setup repair took.
+ECO_RUNS := func:fast shift:fast shift:slow func:slow func:slow:max func:fast:min shift:fast:min
 eco: route
 	$(call stage,7_eco,$(FLOW_DIR)/6_route.sum $(FLOW_SETUP) flow/eco.tcl scripts/scale_spef.py $(HOOK_ECO),$(FLOW_DIR)/7_eco.odb,\
 	  from=6_route; for run in $(ECO_RUNS); do \
@@ -172,16 +175,34 @@ check-sram-inputs: synth
 signoff-function:
 	signoff run signoff/ketch_tsd.toml --only lock,design,bench,coverage,mutants
 
+# The whole sign-off of the block: the base block from its own flow, then revision B from the base floorplan
+# (derot-signoff in eco/derot.mk). Both run even if the first fails, and the target fails at the end if any
+# check of either revision failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory derot-signoff || status=1; \
+	echo "sign-off of both revisions:"; cat $(BUILD_DIR)/signoff/verdict_base.txt $(BUILD_DIR)/signoff/verdict_derot.txt; \
+	exit $$status
+
 # The whole sign-off of one revision (the base block unless SIGNOFF_VARIANT is derot), then the project's own
 # checks of what it does not measure. Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VARIANT ?= base
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence
-signoff: gds views
-	@status=0; \
-	signoff run signoff/ketch_tsd.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; done; \
+signoff-revision: gds views
+	@mkdir -p $(BUILD_DIR)/signoff
+	@rm -f $(BUILD_DIR)/signoff/verdict_$(SIGNOFF_VARIANT).txt
+	@status=0; failed=""; \
+	{ signoff run signoff/ketch_tsd.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1; \
+	  echo $$? > $(BUILD_DIR)/signoff/run_$(SIGNOFF_VARIANT).status; } | tee $(BUILD_DIR)/signoff/run_$(SIGNOFF_VARIANT).log; \
+	test "$$(cat $(BUILD_DIR)/signoff/run_$(SIGNOFF_VARIANT).status)" = 0 || status=1; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; failed="$$failed $$target"; }; done; \
+	verdict=$$(grep '^SIGNOFF ' $(BUILD_DIR)/signoff/run_$(SIGNOFF_VARIANT).log | tail -n 1); \
+	echo "$(SIGNOFF_VARIANT): $${verdict:-no verdict}; own checks failed:$${failed:- none}" \
+	  > $(BUILD_DIR)/signoff/verdict_$(SIGNOFF_VARIANT).txt; \
+	cat $(BUILD_DIR)/signoff/verdict_$(SIGNOFF_VARIANT).txt; \
 	exit $$status
 
 # The continuous-integration checks, in order of cost.

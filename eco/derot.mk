@@ -75,10 +75,8 @@ derot-lint: derot-rtl
 # repeats exactly.
 DEROT_THREADS := 4
 
-# The sign-off read revision B's worst setup path, a long acc_rdata net, 0.3 ns worse than the flow's nominal
-# extraction, so its ECO goes on with a slow session at the sign-off's maximum RC. Fast sessions at the minimum
-# RC then repair the hold that the setup repair took.
-DEROT_ECO_RUNS = $(ECO_RUNS) func:slow:max func:fast:min shift:fast:min
+# Both revisions share one ECO recipe (ECO_RUNS in the Makefile).
+DEROT_ECO_RUNS = $(ECO_RUNS)
 DEROT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=designs/ketch_tsd_derot.json SYNTH_DIR=$(DEROT_DIR)/synth \
   FLOW_DIR=$(DEROT_DIR)/flow NETCHECK_DIR=$(DEROT_DIR)/netcheck OUTLINE_FLOORPLAN=$(FLOW_DIR)/2_floorplan.def \
   PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS) ECO_RUNS="$(DEROT_ECO_RUNS)"
@@ -89,4 +87,4 @@ derot-flow: derot-rtl floorplan
 	$(DEROT_MAKE) flow
 
 derot-signoff: derot-rtl final
-	$(DEROT_MAKE) signoff
+	$(DEROT_MAKE) signoff-revision
