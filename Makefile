@@ -110,7 +110,7 @@ gds: final
 # Each corner and mode is read in a session of its own: timing reports, SPEF and SDC, then the timing models.
 VIEW_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 views: final
-	$(call stage,views,$(FLOW_DIR)/8_final.sum $(FLOW_SETUP) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HOOK_TIMING),$(FLOW_DIR)/views/ketch_tsd_fast.lib,\
+	$(call stage,views,$(FLOW_DIR)/8_final.sum $(FLOW_SETUP) flow/views.tcl scripts/scale_spef.py $(FUNC_SDC) $(SHIFT_SDC) $(HOOK_TIMING),$(FLOW_DIR)/views/ketch_tsd_fast.lib,\
 	  for run in $(VIEW_RUNS); do \
 	    MODE=$${run%%:*} CORNER=$${run##*:} VIEW=timing $(call LAYOUT_RUN,flow/views.tcl,$(FLOW_DIR)/views_$${run%%:*}_$${run##*:}.log) > /dev/null; done; \
 	  for corner in slow typ fast; do \

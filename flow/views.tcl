@@ -29,8 +29,17 @@ puts "views: constraints read"
 source $platform/setRC.tcl
 
 # EXTRACTION
-# The kit's flow rules hold one model, so every corner reads the same parasitics.
-read_routed_parasitics $view_dir/ketch_tsd_${mode}_$corner.spef
+# The kit's flow rules hold one model. The sign-off takes it as nominal and times its slow corner at maximum RC and
+# its fast corner at minimum RC, with the capacitance times 1.12 and 0.88, so the views and reports do the same.
+set spef $view_dir/ketch_tsd_${mode}_$corner.spef
+read_routed_parasitics $spef
+set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+if {$rc_scale != 1.0} {
+  file rename -force $spef $spef.nominal
+  puts [exec python3 scripts/scale_spef.py $spef.nominal $spef $rc_scale]
+  file delete $spef.nominal
+  read_spef $spef
+}
 
 # TIMING MODEL
 if {$::env(VIEW) eq "model"} {
@@ -113,6 +122,34 @@ foreach line $lines {
   incr count($kind)
 }
 puts $report "unconstrained $count(endpoint) bounded $count(bounded) inputs $count(input)"
+close $report
+
+# PORT SLACK
+# The worst slack through each interface's inputs and outputs, for the records' port budget rows.
+proc worst_slack_through {from_or_to ports delay} {
+  set worst ""
+  if {$ports ne ""} {
+    foreach path [find_timing_paths $from_or_to $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [format "%.3f" $worst]
+}
+
+set report [open $flow_dir/timing_${mode}_${corner}_ports.rpt w]
+foreach {interface pattern} {sample s_axis_* report m_axis_* apb apb_* scan scan_*} {
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  set outputs [get_ports -quiet $pattern -filter "direction == output"]
+  puts $report [format "%s %s %s input_setup %s input_hold %s output_setup %s output_hold %s" $mode $corner $interface \
+    [worst_slack_through -from $inputs max] [worst_slack_through -from $inputs min] \
+    [worst_slack_through -to $outputs max] [worst_slack_through -to $outputs min]]
+}
 close $report
 
 report_worst_slack -max
