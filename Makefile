@@ -14,6 +14,7 @@ include model/model.mk
 include tb/bench.mk
 include tools/netlist.mk
 include eco/derot.mk
+include flow/handoff.mk
 
 FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
