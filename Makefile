@@ -186,6 +186,15 @@ signoff:
 	echo "sign-off of both revisions:"; cat $(BUILD_DIR)/signoff/verdict_base.txt $(BUILD_DIR)/signoff/verdict_derot.txt; \
 	exit $$status
 
+# Timing summaries of both revisions for the run records. The target reads what signoff left and runs neither
+# the flow nor the sign-off.
+.PHONY: timing-records
+timing-records:
+	$(PYTHON) scripts/timing_summary.py --signoff $(BUILD_DIR)/signoff/ketch_tsd-base --flow $(FLOW_DIR) \
+	  --def $(FLOW_DIR)/8_final.def --revision base --output runs/timing_base.rst
+	$(PYTHON) scripts/timing_summary.py --signoff $(BUILD_DIR)/signoff/ketch_tsd-derot --flow $(DEROT_DIR)/flow \
+	  --def $(DEROT_DIR)/flow/8_final.def --revision derot --output runs/timing_derot.rst
+
 # The whole sign-off of one revision (the base block unless SIGNOFF_VARIANT is derot), then the project's own
 # checks of what it does not measure. Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
