@@ -321,6 +321,39 @@ def endpoint_tns(path, kind):
     return sum(negative), len(negative), len(worst_by_end), min(worst_by_end.values())
 
 
+INTERFACES = (("sample stream", "s_axis_"), ("report stream", "m_axis_"), ("APB", "apb_"), ("scan", "scan_"))
+
+
+def port_slacks(path):
+    """Worst slack per interface and direction, over the endpoints whose worst path starts or ends at a port."""
+    if not path.is_file():
+        raise SummaryError(f"{path}: missing")
+    worst = {}
+    with path.open(errors="replace") as facts:
+        for number, line in enumerate(facts, 1):
+            if not line.startswith("slack\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or fields[1] not in ("max", "min"):
+                raise SummaryError(f"{path}:{number}: unparsed endpoint line")
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                raise SummaryError(f"{path}:{number}: unparsed slack {fields[4]}") from None
+            check, end, start = fields[2], fields[5], fields[6]
+            if check in ("output setup", "output hold"):
+                port, direction = end, "output"
+            elif check in ("setup", "hold") and "/" not in start:
+                port, direction = start, "input"
+            else:
+                continue
+            for interface, prefix in INTERFACES:
+                if port.startswith(prefix):
+                    key = (interface, direction, fields[1])
+                    worst[key] = min(slack, worst.get(key, slack))
+    return worst
+
+
 def total_negative(wns, timing_dir, kind, paths):
     if wns >= 0:
         return 0.0, "0 (WNS not negative)"
@@ -585,6 +618,27 @@ def summary(args):
                 for facts in results[mode, corner][check]["worst"]:
                     rows.append(path_row(facts, placement))
                 out += list_table(rows, f"{check.capitalize()}, {full}")
+
+    # Port budgets
+    out += ["Port budgets", "------------", ""]
+    out.append("The worst functional-mode slack through each interface's ports, from the sign-off's list of "
+               "endpoints: an input counts where an endpoint's worst path starts at the port, an output where the "
+               "port is the endpoint. The ports are registered at the pins, so each input's register has no other "
+               "path. A dash marks an interface without such a path.")
+    out.append("")
+    rows = [["Interface", "Corner", "Input setup", "Input hold", "Output setup", "Output hold"]]
+    for corner, full, corner_title in CORNERS:
+        port_worst = port_slacks(timing_root / "func" / full / "sta.tsv")
+        if not port_worst:
+            raise SummaryError(f"{timing_root / 'func' / full / 'sta.tsv'}: no port path")
+        for interface, _ in INTERFACES:
+            cells = []
+            for direction in ("input", "output"):
+                for kind in ("max", "min"):
+                    value = port_worst.get((interface, direction, kind))
+                    cells.append("-" if value is None else signed(value))
+            rows.append([interface, corner_title] + cells)
+    out += list_table(rows)
 
     # Correlation
     if args.flow:
