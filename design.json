@@ -73,6 +73,7 @@
       "+case=apb_reset",
       "+case=saturate",
       "+test=resets +seed=1",
+      "+test=pass_end +seed=3",
       "+test=crossings +seed=2",
       "+test=registers"
     ]

@@ -73,6 +73,7 @@
       "+case=core_reset_b",
       "+case=apb_reset_b",
       "+test=resets +seed=1 +base=single_b",
+      "+test=pass_end +seed=3 +base=single_b",
       "+test=crossings +seed=2 +base=single_b",
       "+test=registers"
     ]

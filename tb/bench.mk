@@ -47,3 +47,45 @@ bench: bench-build
 	done < $(BENCH_DIR)/runs.txt; \
 	printf "all runs %.1f s, %d failed\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
 	test $$failed -eq 0
+
+# READ CLOCK GATES
+# A monitor bound into the block counts the edges of every gated SRAM read register against the reads at the
+# macro pins over one case. A read gate held open changes no port, because the macro's output holds between
+# reads, so only a look inside can see it. GATING_RTL takes the RTL files from another folder (a patched copy).
+GATING_DIR ?= build/gating
+GATING_CASE ?= workload
+GATING_RTL ?=
+GATING_MONITOR := tb/gating/ketch_read_gate_monitor.sv
+GATING_RTL_FILES = $(call bench_json,' '.join(d['files']))
+GATING_SOURCES = $(if $(GATING_RTL),$(addprefix $(GATING_RTL)/,$(notdir $(GATING_RTL_FILES))),$(GATING_RTL_FILES)) \
+  $(call bench_json,' '.join(d['bench']['files'])) $(GATING_MONITOR)
+
+.PHONY: check-read-gating check-read-gating-derot
+
+# The run passes only if its last lines are BENCH PASS and then GATING PASS with one gate for each SRAM macro.
+check-read-gating:
+	@test -f $(DESIGN_JSON) || { echo "check-read-gating: $(DESIGN_JSON) missing"; exit 1; }
+	@case "$(BENCH_TOP) $(BENCH_PERIOD) $(GATING_SOURCES)" in *BENCH_JSON_ERROR*) echo "check-read-gating: $(DESIGN_JSON) unreadable"; exit 1;; esac
+	@for file in $(GATING_SOURCES) $(BENCH_MODELS) $(BENCH_SRAM_MODELS); do \
+	  test -f $$file || { echo "check-read-gating: $$file missing"; exit 1; }; \
+	done
+	@mkdir -p $(GATING_DIR)
+	@rm -f $(GATING_DIR)/run.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top-module $(BENCH_TOP) --build-jobs $(BENCH_JOBS) -Mdir $(GATING_DIR)/obj -o Vketch_tsd_tb \
+	  $(GATING_SOURCES) $(BENCH_MODELS) $(BENCH_SRAM_MODELS) > $(GATING_DIR)/build.log 2>&1 \
+	  || { tail -30 $(GATING_DIR)/build.log; echo "check-read-gating: build failed"; exit 1; }
+	@$(GATING_DIR)/obj/Vketch_tsd_tb +verilator+quiet +case=$(GATING_CASE) +period_ns=$(BENCH_PERIOD) \
+	  > $(GATING_DIR)/run.log 2>&1; status=$$?; \
+	grep "^GATING\|BENCH FAIL" $(GATING_DIR)/run.log | head -20; \
+	last=$$(grep -v '^- ' $(GATING_DIR)/run.log | tail -n 2 | tr '\n' '|'); \
+	macros=$$(cat $(filter-out $(GATING_MONITOR),$(GATING_SOURCES)) | grep -c '^ *ketch_sram u_'); \
+	if [ $$status -ne 0 ] || grep -q "GATING FAIL\|BENCH FAIL" $(GATING_DIR)/run.log \
+	  || ! echo "$$last" | grep -Eq "^BENCH PASS\|GATING PASS $$macros gates, [0-9]+ edges\|\$$"; then \
+	  echo "check-read-gating: FAIL on $(GATING_CASE), exit $$status, $$macros macros ($(GATING_DIR)/run.log)"; exit 1; \
+	fi; \
+	echo "check-read-gating: pass on $(GATING_CASE)"
+
+check-read-gating-derot: derot-rtl
+	@$(MAKE) --no-print-directory check-read-gating DESIGN_JSON=designs/ketch_tsd_derot.json GATING_CASE=workload_b \
+	  GATING_DIR=build/gating/derot

@@ -1440,6 +1440,99 @@ module ketch_tsd_tb;
     run_base_window(0);
   endtask
 
+  // TEST: CORE RESET AT A PASS END
+  // A core reset of the minimum length starts in each cycle of a span around the end of the base window's
+  // pass. It is placed by counting clk cycles from the window's last sample, with the first report beat of an
+  // uncut window as the reference. In revision A the last correlations drain 16 cycles before that beat, so the
+  // span reaches from the last drain beats through the tap ranking and the pick to the first report beats.
+  // Each window after a reset is cut at the next offset, so that one pass serves each reset. With PERIOD = 1
+  // every window writes the same accumulator values, so after each cut they must read as the case gives (an
+  // update in flight may land or not), and the beats that left before the cut must be the case's first beats
+  // in order. An uncut window after the last reset must give the whole report.
+  localparam int PASS_END_BEFORE = 19;   // first reset this many cycles before the first report beat
+  localparam int PASS_END_AFTER  = 3;    // last reset this many cycles after it
+
+  task automatic cut_window(input int number, input int cycles, output int beats_out);
+    int expected;
+    expect_first_window(number);
+    expected = expected_beats.size();
+    send_window(0);
+    repeat (cycles) @(posedge clk);
+    fork
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      // from the third edge on the core domain is in reset, and every later beat is unexpected
+      begin
+        repeat (3) @(posedge clk);
+        beats_out = expected - expected_beats.size();
+        expected_beats.delete();
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  task automatic expect_uncut_window(input string what);
+    send_window(0);
+    expect_first_window(0);
+    wait_window_count(1, 2000);
+    wait_beats_done(500, what);
+    wait_report_idle();
+    expect_register(ADDR_PERIOD_COUNT, 32'h1, {"PERIOD_COUNT of ", what});
+    expect_register(ADDR_DROP_COUNT, 32'h0, {"DROP_COUNT of ", what});
+    expect_register(ADDR_STATUS, 32'h0, {"STATUS after ", what});
+    expect_register(ADDR_EVENTS, EVENT_WINDOW_DONE | EVENT_PERIOD_DONE, {"EVENTS of ", what});
+    check_accumulators();
+  endtask
+
+  task automatic test_pass_end_resets();
+    int first_beat_cycles;
+    int beats_out;
+    int before_report;
+    int in_report;
+    string what;
+
+    start_base(1'b1);
+    sample_gap_percent = 0;
+    clear_events();
+
+    // reference timing of an uncut window
+    send_window(0);
+    expect_first_window(0);
+    first_beat_cycles = 0;
+    do begin
+      @(posedge clk);
+      first_beat_cycles++;
+    end while (m_axis_tvalid !== 1'b1 && first_beat_cycles < 4 * pass_cycles_expected());
+    if (m_axis_tvalid !== 1'b1) fail("no report beat for the reference window");
+    wait_window_count(1, 2000);
+    wait_beats_done(500, "the reference window");
+    wait_report_idle();
+    check_accumulators();
+    $display("first report beat %0d cycles after the last sample", first_beat_cycles);
+
+    before_report = 0;
+    in_report = 0;
+    for (int offset = -PASS_END_BEFORE; offset <= PASS_END_AFTER; offset++) begin
+      what = $sformatf("a core reset %0d cycles from the first report beat", offset);
+      cut_window(offset == -PASS_END_BEFORE ? 1 : 0, first_beat_cycles + offset, beats_out);
+      if (beats_out == 0) before_report++;
+      else in_report++;
+
+      expect_register(ADDR_WINDOW_COUNT, 32'h0, {"WINDOW_COUNT after ", what});
+      expect_register(ADDR_PERIOD_COUNT, 32'h0, {"PERIOD_COUNT after ", what});
+      expect_register(ADDR_DROP_COUNT, 32'h0, {"DROP_COUNT after ", what});
+      expect_register(ADDR_CORE_ACTIVE, 32'h0, {"CORE_ACTIVE after ", what});
+      expect_register(ADDR_STATUS, 32'h0, {"STATUS after ", what});
+      clear_events();
+      check_accumulators();
+      expect_register(ADDR_EVENTS, 32'h0, {"EVENTS after ", what});
+    end
+    expect_uncut_window("the window after the last core reset");
+
+    $display("core resets from %0d to %0d cycles around the first report beat: %0d before the report, %0d in it",
+             -PASS_END_BEFORE, PASS_END_AFTER, before_report, in_report);
+    if (before_report == 0 || in_report == 0) fail("the resets did not cross the start of the report");
+  endtask
+
   // TEST: CROSSINGS
   // Counts are polled while they step; every read must be the previous value
   // or the next, and each event must be seen exactly once.
@@ -1699,6 +1792,7 @@ module ketch_tsd_tb;
       "": ;
       "registers": test_registers();
       "resets": test_resets();
+      "pass_end": test_pass_end_resets();
       "crossings": test_crossings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
