@@ -200,7 +200,8 @@ timing-records:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VARIANT ?= base
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence
+OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence \
+  check-read-gating
 signoff-revision: gds views
 	@mkdir -p $(BUILD_DIR)/signoff
 	@rm -f $(BUILD_DIR)/signoff/verdict_$(SIGNOFF_VARIANT).txt

@@ -79,7 +79,8 @@ DEROT_THREADS := 4
 DEROT_ECO_RUNS = $(ECO_RUNS)
 DEROT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=designs/ketch_tsd_derot.json SYNTH_DIR=$(DEROT_DIR)/synth \
   FLOW_DIR=$(DEROT_DIR)/flow NETCHECK_DIR=$(DEROT_DIR)/netcheck OUTLINE_FLOORPLAN=$(FLOW_DIR)/2_floorplan.def \
-  PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS) ECO_RUNS="$(DEROT_ECO_RUNS)"
+  PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS) ECO_RUNS="$(DEROT_ECO_RUNS)" \
+  GATING_CASE=workload_b GATING_DIR=build/gating/derot
 
 .PHONY: derot-flow derot-signoff
 
