@@ -591,7 +591,7 @@ def main():
               *(["warning", warning] for warning in collection.warnings)]
     if results.get("rc"):
         header.append(["spef_capacitance_scale", ", ".join(f"{corner} {scale:g}" for corner, scale in results["rc"].items())])
-        header.append(["liberty_parasitics", "the flow's nominal extraction at every corner, not the scaled SPEF of the sign-off"])
+        header.append(["liberty_parasitics", "the flow's extraction with the capacitance scaled as the sign-off's corners (slow 1.12, typ 1, fast 0.88)"])
     if results.get("netlist"):
         header.append(["supply_netlist", f"{results['netlist']['instances']} instances of {results['netlist']['masters']} masters"])
     lines = [f"{key}\t{value}" for key, value in header] + ["", "sha256\tbytes\tfile"]
