@@ -223,3 +223,43 @@ here by ``make run-pictures``.
      - no verdict after 180 minutes
      - n/a
      - Fourth full sign-off of the base block: make signoff in one call
+   * - base block, common ECO recipe, commit c35cd2a, --record
+     - 64
+     - sign-off, SIGNOFF PASS
+     - +0.440
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.200
+     - Closure of both revisions
+   * - revision B, commit 2b4e08d (layout of d4bfaa5), --release
+     - 64
+     - sign-off, SIGNOFF PASS
+     - +0.286
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.386
+     - Closure of both revisions
+   * - DRC alone with the extra rules, base GDS of b79404d, patience 4
+     - 64
+     - sign-off, drc only, stopped after 42 minutes (memory)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no part finished
+     - n/a
+     - Closure of both revisions
+   * - DRC alone with the extra rules, revision B GDS of d4bfaa5, patience 4
+     - 64
+     - sign-off, drc only, stopped after 92 minutes (memory)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers in 3 of 6 parts
+     - n/a
+     - Closure of both revisions
