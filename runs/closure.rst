@@ -121,7 +121,27 @@ written in a run of its own), so each revision was recorded first and then run w
   ``SIGNOFF PASS ketch_tsd-derot: 31 passed; not applicable: rebuilt, levels, faults``, with the record check
   against ``runs/signoff.csv`` and the frozen check against the base block's new layout, in 70 minutes. Every
   own check passed (the read clock-gate check was added to them after this run started, and was run alone).
-- Base block: see the run table (row Release sign-off of the base block).
+- Base block, commit ``2b4e08d`` in the working tree, the layout of the run above:
+  ``SIGNOFF PASS ketch_tsd-base: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record
+  check (20 of 20 figures) against ``runs/signoff.csv``, in 71 minutes. Every own check that followed passed, the
+  read clock-gate check among them (``GATING PASS 13 gates, 79786 edges``, after a 30-minute build)::
+
+     base: SIGNOFF PASS ketch_tsd-base: 30 passed; not applicable: frozen, rebuilt, levels, faults; own checks failed: none
+
+``make handoff`` then built both hand-off folders from these two runs on the working build (commit ``5e6255b``,
+clean tree)::
+
+   handoff base: PASS, sign-off ketch_tsd-base PASS, WNS setup +0.4398 ns hold +0.0430 ns, TNS 0.0000 ns,
+     IR VDD 0.079% VSS 0.065%, DRC 0 counted (516 markers, 516 inside SRAMs), LVS pass (444787 instances),
+     33 files, 0.67 GB in build/handoff/base
+   handoff derot: PASS, sign-off ketch_tsd-derot PASS, WNS setup +0.2863 ns hold +0.0357 ns, TNS 0.0000 ns,
+     IR VDD 0.057% VSS 0.138%, DRC 0 counted (516 markers, 516 inside SRAMs), LVS pass (400601 instances),
+     33 files, 0.70 GB in build/handoff/derot
+
+The 516 markers are the kit's NW.b1 inside the SRAM macros' outlines, which the sign-off does not count.
+
+``.ci/run`` passed on a clean clone of commit ``2b4e08d`` with an empty HOME in 45 minutes (alongside the base
+block's release run), and its routed base layout was byte-identical to the one signed off here.
 
 At a release of this size the sign-off leaves out the kit's extra DRC rules, as the configuration does.
 
@@ -173,4 +193,4 @@ Not run
 - ``make signoff`` for both revisions in one call on a clean clone with an empty build folder. The target builds
   and signs off both revisions in turn (commit ``9606f25``); the runs above used it one revision at a time on
   the working build.
-- ``make handoff`` on a clean clone after that run.
+- ``make handoff`` on a clean clone after that run (it ran on the working build, above).

@@ -243,6 +243,16 @@ here by ``make run-pictures``.
      - 0
      - 2.386
      - Closure of both revisions
+   * - base block, commit 2b4e08d (layout of c35cd2a), --release
+     - 64
+     - sign-off, SIGNOFF PASS
+     - +0.440
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.200
+     - Closure of both revisions
    * - DRC alone with the extra rules, base GDS of b79404d, patience 4
      - 64
      - sign-off, drc only, stopped after 42 minutes (memory)
