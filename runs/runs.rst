@@ -233,6 +233,16 @@ here by ``make run-pictures``.
      - 0
      - 2.200
      - Closure of both revisions
+   * - base block, common ECO recipe, commit 9606f25, --record (first try)
+     - 64
+     - sign-off, ended by the kernel (out of memory) after 28 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - 2.200
+     - Closure of both revisions
    * - revision B, commit 2b4e08d (layout of d4bfaa5), --release
      - 64
      - sign-off, SIGNOFF PASS
