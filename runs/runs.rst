@@ -235,7 +235,7 @@ here by ``make run-pictures``.
      - Closure of both revisions
    * - base block, common ECO recipe, commit 9606f25, --record (first try)
      - 64
-     - sign-off, ended by the kernel (out of memory) after 28 minutes
+     - sign-off, ended by the kernel (out of memory) after 34 minutes
      - n/a
      - n/a
      - n/a
