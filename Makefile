@@ -186,6 +186,30 @@ signoff:
 	echo "sign-off of both revisions:"; cat $(BUILD_DIR)/signoff/verdict_base.txt $(BUILD_DIR)/signoff/verdict_derot.txt; \
 	exit $$status
 
+# The kit's extra DRC rules on one revision's layout (SIGNOFF_VARIANT), in a copy of the configuration with them on
+# and a longer time-out. The released configuration leaves them out, as the sign-off's release bar does at this
+# size. The target judges the layout that make signoff built and builds none; it fails unless the drc check passed.
+EXTRA_DRC_DIR := $(BUILD_DIR)/extra_drc
+EXTRA_DRC_PATIENCE ?= 4
+EXTRA_DRC_JOBS ?= 4
+.PHONY: extra-drc
+extra-drc:
+	@test -f $(FINAL_GDS) -a -f $(FINAL_DEF) || { echo "extra-drc: no layout of $(SIGNOFF_VARIANT); run make signoff first"; exit 1; }
+	@mkdir -p $(EXTRA_DRC_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  -e 's/^name = "ketch_tsd-$$variant"$$/name = "ketch_tsd-$$variant-extra"\npatience = $(EXTRA_DRC_PATIENCE)/' \
+	  signoff/ketch_tsd.toml > $(EXTRA_DRC_DIR)/ketch_tsd_extra.toml
+	@grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/ketch_tsd_extra.toml && grep -q '^patience = ' $(EXTRA_DRC_DIR)/ketch_tsd_extra.toml \
+	  || { echo "extra-drc: the copy of the configuration does not turn the extra rules on"; exit 1; }
+	@{ signoff run $(EXTRA_DRC_DIR)/ketch_tsd_extra.toml -D variant=$(SIGNOFF_VARIANT) --only drc -j $(EXTRA_DRC_JOBS) \
+	  --out $(EXTRA_DRC_DIR)/$(SIGNOFF_VARIANT) 2>&1; echo "exit $$?"; } | tee $(EXTRA_DRC_DIR)/$(SIGNOFF_VARIANT).log
+	@grep -q '^PASS  *drc ' $(EXTRA_DRC_DIR)/$(SIGNOFF_VARIANT).log || { echo "FAIL extra-drc $(SIGNOFF_VARIANT)"; exit 1; }
+	@echo "PASS extra-drc $(SIGNOFF_VARIANT)"
+
+.PHONY: derot-extra-drc
+derot-extra-drc:
+	$(DEROT_MAKE) extra-drc
+
 # Timing summaries of both revisions for the run records. The target reads what signoff left and runs neither
 # the flow nor the sign-off.
 .PHONY: timing-records
