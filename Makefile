@@ -210,6 +210,20 @@ extra-drc:
 derot-extra-drc:
 	$(DEROT_MAKE) extra-drc
 
+# One hold path of the final layout timed with the flow's extraction, and the parasitics of one clock net in the
+# flow's and the sign-off's extraction, for the correlation in the record Closure of both revisions. It reads
+# what make signoff left and builds nothing.
+PROBE_MODE ?= shift
+PROBE_CORNER ?= fast
+PROBE_PIN ?= u_ctrl.u_settings_cdc.destination_data[34]$$_DFF_PN0_/D
+PROBE_NET_PIN ?= clkbuf_4_1_0_clk/A
+.PHONY: probe-clock-rc
+probe-clock-rc:
+	FLOW_DIR=$(FLOW_DIR) CORNER=$(PROBE_CORNER) PROBE_MODE=$(PROBE_MODE) PROBE_PIN='$(PROBE_PIN)' \
+	  $(call LAYOUT_RUN,flow/probe_clock_rc.tcl,$(FLOW_DIR)/probe_clock_rc.log)
+	$(PYTHON) scripts/spef_net.py --pin $(PROBE_NET_PIN) $(SIGNOFF_RESULTS)/parasitics/typ_1p20V_25C.spef \
+	  $(FLOW_DIR)/views/ketch_tsd_typ.spef
+
 # Timing summaries of both revisions for the run records. The target reads what signoff left and runs neither
 # the flow nor the sign-off.
 .PHONY: timing-records

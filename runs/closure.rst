@@ -86,8 +86,23 @@ were not kept. With the RC sessions and the views at the sign-off's RC, the func
 +0.005 ns (base) and +0.067 ns (revision B), on the safe side in both. Hold at the fast corner stays 58 to 67 ps
 better in the flow than at the sign-off in both revisions and both recipes. The sign-off's worst fast hold
 path is a scan hop between lag engines (for example ``g_engine[4].sum_i[14]`` to ``g_engine[2].sum_i[15]/SCD``
-in the base block) where the flow's is elsewhere. The cause was not found. The ECO's hold sessions keep about
-0.1 ns in the flow, which leaves +0.036 to +0.043 ns at the sign-off, so a derivative should keep that margin.
+in the base block) where the flow's is elsewhere. The ECO's hold sessions keep about 0.1 ns in the flow, which
+leaves +0.036 to +0.043 ns at the sign-off, so a derivative should keep that margin.
+
+The cause is the resistance of the clock nets. ``make probe-clock-rc`` on the working build (base layout of
+commit ``c35cd2a``; shift mode, fast corner, the flow's extraction at minimum RC, the scan enable first under
+case analysis and then left free, with the same result) timed the sign-off's worst shift hold path,
+``u_settings_cdc.held_data[34]`` (``pclk``) to ``destination_data[34]/D`` (``clk``), at +0.129 ns against the
+sign-off's +0.0445 ns. Capacitances and the data path's cell delays agree within 2% and 1 ps; the clock
+arrivals do not: 0.675 against 0.792 ns at the launching register and 1.025 against 1.226 ns at the capturing
+one. The sign-off's parasitics of the net into ``clkbuf_4_1_0_clk`` hold 907 ohm in 20 segments at every
+corner, the flow's 509 ohm in 15, at 0.139 and 0.137 pF (typical): the sign-off counts about 40 ohm for each
+via stack at a pin, where the flow's extraction counts 4 to 6. Clock nets are long and driven hard, so the
+longer insertion shows there, and a hold check between two unequal branches loses the difference in skew: the
+two clock roots of a crossing in shift mode, or two gated lag-engine subtrees in functional mode. A derivative
+can time its ECO hold sessions on the sign-off's own parasitics (``parasitics/CORNER.spef`` in its output
+folder), or give the flow's extraction the via resistance that the sign-off uses; neither is in this
+release.
 
 The worst paths, port slacks and this correlation for each mode and corner are generated into the records
 Timing of the base block and Timing of revision B (``make timing-records``).
