@@ -8,10 +8,11 @@ pins, macro placement and power grid, so the chip can take either one without a 
 seen at the ports and the register map are defined in the Ketch-TSD interface.
 
 Both revisions are signed off, and both layouts come from the same ECO recipe (sessions at nominal RC, then at
-the sign-off's maximum and minimum RC). Revision A's figures come from the sign-off of the base block with the
-common ECO recipe (the record Closure of both revisions). Revision B's come from the second run of the record
-Sign-off of revision B, and the release sign-off of the same layout gave the same figures. The layouts and views
-quoted below are the ones those runs signed off.
+the sign-off's maximum and minimum RC). The figures below are those of release 1.0, whose ``make signoff`` on a
+clean clone of commit ``5ce480c`` signed off both revisions in one call (record Release 1.0). They equal those of
+the earlier sign-off runs of the same two layouts (records Closure of both revisions and Sign-off of revision
+B), from which the Liberty figures below were read; the release run's Liberty views have the same checksums.
+The Ketch-TSD release notes list what release 1.0 holds and what is open.
 
 Size and power
 --------------
@@ -383,11 +384,11 @@ the length of chain 31. On silicon, ``ID[7:0]`` tells them apart.
 
 Some checks were not run on the block, and the chip's own checks are the first to cover them:
 
-- The kit's extra DRC rules. The sign-off leaves them out at this size, and a run of them on an earlier GDS of
-  revision A had not finished at the sign-off's 180-minute time-out (the record Fourth full sign-off of the base
-  block: make signoff in one call). Both revisions pass the kit's 590 main rules with no marker.
 - Metal density. The block holds no metal fill, and the sign-off did not check density.
 - The SRAM macros' insides, which DRC and LVS take as black boxes.
+
+Both revisions pass the kit's 590 main DRC rules in their sign-off, and the extra rules too in runs of their own
+(862 rules, no marker; ``make extra-drc`` and ``make derot-extra-drc``, record Release 1.0).
 
 Revisions
 ---------

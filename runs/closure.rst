@@ -199,13 +199,15 @@ a time, each in one KLayout process of 2 to 5 GB, so the two runs took about 20 
   was ended by the kernel. Three of the six parts had finished, each a latch-up rule, with 0 markers (LU.a and
   two others). The parts with 179, 88 and 2 rules had run for 75 minutes and not finished.
 
-The item stays open: the extra rules need a session in which they run alone, at the start, with nothing else
-that needs memory. The released configuration keeps them off, as the sign-off's release bar does at this size.
+They ran again through ``make extra-drc`` and ``make derot-extra-drc`` (the same copy of the
+configuration, written by the target) on the layouts of release 1.0, beside the one-call run of release 1.0,
+with their processes marked as the first that the kernel ends when memory runs out (none was ended). The base
+block passed: ``PASS drc 3 of 3 items passed, 8060 s``, 862 KLayout rules, no marker. Revision B passed
+too: ``PASS drc 3 of 3 items passed, 7831 s``, 862 rules, no marker (record Release 1.0). The item is closed. The released configuration keeps them off, as the sign-off's release bar
+does at this size.
 
-Not run
--------
+One call and the hand-off on a clean clone
+------------------------------------------
 
-- ``make signoff`` for both revisions in one call on a clean clone with an empty build folder. The target builds
-  and signs off both revisions in turn (commit ``9606f25``); the runs above used it one revision at a time on
-  the working build.
-- ``make handoff`` on a clean clone after that run (it ran on the working build, above).
+``make signoff`` for both revisions in one call on a clean clone with an empty build folder, and ``make
+handoff`` on that clone, ran for release 1.0 (record Release 1.0).

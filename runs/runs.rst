@@ -283,3 +283,43 @@ here by ``make run-pictures``.
      - 0 markers in 3 of 6 parts
      - n/a
      - Closure of both revisions
+   * - release 1.0, base block, make signoff in one call on a clean clone of 5ce480c, --record
+     - 64
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.440
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.200
+     - Release 1.0
+   * - release 1.0, revision B, the same call
+     - 64
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.286
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.386
+     - Release 1.0
+   * - DRC alone with the extra rules, base layout of release 1.0, patience 4 (make extra-drc)
+     - 64
+     - sign-off, drc only, PASS in 134 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules
+     - n/a
+     - Release 1.0
+   * - DRC alone with the extra rules, revision B layout of release 1.0, patience 4 (make derot-extra-drc)
+     - 64
+     - sign-off, drc only, PASS in 131 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules
+     - n/a
+     - Release 1.0
