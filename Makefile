@@ -14,6 +14,7 @@ export FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/ketch_tsd.v
 
 include tools/tools.mk
+include tools/eco.mk
 include model/model.mk
 include tb/bench.mk
 include tools/netlist.mk

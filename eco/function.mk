@@ -136,10 +136,13 @@ ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# Routing with every other wire held, in a scratch session.
+ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_route_nets.tcl scripts/def_wires.py tools/eco.mk tools/eco_route_hook.tcl
+
 .PHONY: function-eco
 function-eco: synth $(ECO_START_TARGET)
 	$(call stage,7_function,$(FLOW_DIR)/1_synth.sum $(ECO_START_FLOW)/8_final.sum $(ECO_START_FLOW)/8_final.v $(FLOW_SETUP) \
-	  flow/eco_function.tcl scripts/eco_patch.py scripts/netlist_cones.py,$(FLOW_DIR)/7_function.odb,\
+	  flow/eco_function.tcl scripts/eco_patch.py scripts/netlist_cones.py $(ECO_ROUTE_FILES),$(FLOW_DIR)/7_function.odb,\
 	  $(PYTHON) scripts/eco_patch.py --start $(ECO_START_FLOW)/8_final.v --new $(NETLIST) --inserted-port scan_out \
 	    $(addprefix --lef ,$(ECO_LEF)) \
 	    --liberty $(ECO_LIBERTY) --patch $(FLOW_DIR)/7_function.patch --report $(FLOW_DIR)/7_function_patch.rpt; \
@@ -147,7 +150,7 @@ function-eco: synth $(ECO_START_TARGET)
 	    $(call LAYOUT_RUN,flow/eco_function.tcl,$(FLOW_DIR)/7_function.log) > /dev/null; \
 	  tail -n 1 $(FLOW_DIR)/7_function_change.rpt)
 	$(call stage,7_eco,$(FLOW_DIR)/7_function.sum $(ECO_START_PARASITICS)/parasitics.sum $(FLOW_SETUP) \
-	  flow/eco_timing.tcl scripts/spef_merge.py scripts/scan_chain_list.py,$(FLOW_DIR)/7_eco.odb,\
+	  flow/eco_timing.tcl scripts/spef_merge.py scripts/scan_chain_list.py $(ECO_ROUTE_FILES),$(FLOW_DIR)/7_eco.odb,\
 	  cp $(FLOW_DIR)/7_function_added.txt $(FLOW_DIR)/7_eco_added.txt; \
 	  cp $(FLOW_DIR)/7_function_rerouted.txt $(FLOW_DIR)/7_eco_rerouted.txt; \
 	  from=7_function; count=0; for run in $(FUNCTION_ECO_RUNS); do \

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_route.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_constraints
@@ -23,7 +24,6 @@ foreach inst [[block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
-global_route -start_incremental
 
 # PATCH
 # The patch names nets of the new netlist ("new NAME"), constants, ports and pins of start cells. Its cells and
@@ -611,7 +611,8 @@ check_placement -verbose
 
 # DESIGN RULES
 # Fanout, slew and capacitance on the nets that the patch loaded more heavily. Start cells are neither resized
-# nor moved, so the repair buffers those nets.
+# nor moved, so the repair buffers those nets. Nets that the patch did not touch keep release 1.0's wires, which
+# the sign-off passed, so the repair leaves them alone.
 estimate_parasitics -placement
 set start_insts {}
 foreach inst [[block] getInsts] {
@@ -621,7 +622,17 @@ foreach inst [[block] getInsts] {
   }
 }
 set_dont_touch $start_insts
+set untouched_nets {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouched_nets $net
+  }
+}
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+foreach net $untouched_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 foreach inst [[block] getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
@@ -667,39 +678,31 @@ foreach entry $clock_changes {
 }
 
 # ROUTING
-# Every net whose pins changed or moved loses its wires and is routed again from its global route.
-set rerouted 0
-set rerouted_file [open $flow_dir/7_function_rerouted.txt w]
-set added_file [open $flow_dir/7_function_added.txt w]
+# Every net whose pins changed or moved is routed again, with every other wire held where it is.
+set added_names {}
 foreach inst [[block] getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
-    puts $added_file [$inst getName]
+    lappend added_names [$inst getName]
   }
 }
-close $added_file
+write_list $flow_dir/7_function_added.txt $added_names
+set routed_names {}
 foreach name [dict keys $touched] {
-  set net [[block] findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  incr rerouted
-  puts $report "rerouted $name"
-  puts $rerouted_file $name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[[block] findNet $name] ne "NULL"} {
+    lappend routed_names $name
   }
 }
-puts $report [format "summary added %d removed %d resized %d moved %d endpoints %d removed_diodes %d nets_rerouted %d" \
-  $added [llength $removed_cells] $resized $moved $endpoint_count $removed_diodes $rerouted]
+set released [route_held $routed_names $added_names 7_function_route]
+foreach name [concat $routed_names $released] {
+  puts $report "rerouted $name"
+}
+write_list $flow_dir/7_function_rerouted.txt [concat $routed_names $released]
+set rerouted [expr {[llength $routed_names] + [llength $released]}]
+puts $report [format "summary added %d removed %d resized %d moved %d endpoints %d removed_diodes %d nets_rerouted %d nets_moved %d" \
+  $added [llength $removed_cells] $resized $moved $endpoint_count $removed_diodes $rerouted [llength $released]]
 close $report
-close $rerouted_file
-puts [format "eco: %d cells added, %d removed, %d resized, %d moved, %d endpoints, %d nets routed again" \
-  $added [llength $removed_cells] $resized $moved $endpoint_count $rerouted]
-
-global_route -end_incremental -congestion_report_file $flow_dir/7_function_congestion.rpt
-detailed_route -output_drc $flow_dir/7_function_route_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer $top_signal_layer
+puts [format "eco: %d cells added, %d removed, %d resized, %d moved, %d endpoints, %d nets routed again (%d of them other nets that the router moved)" \
+  $added [llength $removed_cells] $resized $moved $endpoint_count $rerouted [llength $released]]
 
 write_db $flow_dir/7_function.odb
 write_verilog $flow_dir/7_function.v

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_route.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set session ${mode}_$corner
@@ -29,6 +30,22 @@ foreach inst [[block] getInsts] {
   }
 }
 set_dont_touch $start_insts
+
+# Nets that the ECO has not touched keep release 1.0's wires and parasitics, which the sign-off passed, so no
+# round may change them.
+set rerouted {}
+set fh [open $flow_dir/7_eco_rerouted.txt]
+foreach name [split [read $fh] "\n"] {
+  dict set rerouted $name 1
+}
+close $fh
+set untouched_nets {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouched_nets $net
+  }
+}
 
 set signoff_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 
@@ -79,8 +96,12 @@ set round 0
 while {$items ne {} && $round < 3} {
   incr round
   array unset before
+  array unset nets_before
   foreach inst [[block] getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set nets_before([$inst getName]) [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+    }]
   }
   foreach inst $start_insts {
     set status([$inst getName]) [$inst getPlacementStatus]
@@ -101,7 +122,7 @@ while {$items ne {} && $round < 3} {
   }
 
   set touched {}
-  set changed 0
+  set changed {}
   set added_file [open $flow_dir/7_eco_added.txt a]
   foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -111,7 +132,7 @@ while {$items ne {} && $round < 3} {
     if {![info exists before($name)]} {
       puts $added_file $name
     }
-    incr changed
+    lappend changed $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -120,19 +141,35 @@ while {$items ne {} && $round < 3} {
     }
   }
   close $added_file
+  if {$changed eq {}} {
+    puts "eco: $session round $round changed nothing"
+    break
+  }
+
+  # Nets of cells that the repair removed keep wires to pins that are gone.
+  foreach name [array names before] {
+    if {[[block] findInst $name] ne "NULL"} {
+      continue
+    }
+    foreach net_name $nets_before($name) {
+      set net [[block] findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+  global_route -end_incremental
+  set released [route_held [dict keys $touched] $changed 7_eco_${session}_round$round]
   set rerouted_file [open $flow_dir/7_eco_rerouted.txt a]
-  foreach net [dict values $touched] {
-    puts $rerouted_file [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach name [concat [dict keys $touched] $released] {
+    puts $rerouted_file $name
+    set net [[block] findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
     }
   }
   close $rerouted_file
-  puts "eco: $session $changed cells added or changed, [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $flow_dir/7_eco_${session}_route_drc.rpt -bottom_routing_layer Metal2 \
-    -top_routing_layer $top_signal_layer
+  puts "eco: $session [llength $changed] cells added or changed, [expr {[dict size $touched] + [llength $released]}] nets routed again"
 
   set items [open_items]
   puts "eco: $session open after round $round: [expr {$items eq {} ? {none} : $items}]"
@@ -146,4 +183,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay min -group_path_count 5 > $flow_dir/7_eco_${session}_hold_paths.rpt
 report_checks -path_delay max -group_path_count 5 > $flow_dir/7_eco_${session}_setup_paths.rpt
 
+foreach net $untouched_nets {
+  $net setDoNotTouch 0
+}
 save_stage 7_eco
