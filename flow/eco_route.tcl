@@ -62,15 +62,33 @@ proc route_held {nets cells tag} {
   set fh [open ${prefix}_routed_drc.rpt]
   set violations [regexp -all -line {^violation type:} [read $fh]]
   close $fh
-  if {$violations > 0} {
-    error "eco_route: routing left $violations violations on routed nets, listed in ${prefix}_routed_drc.rpt"
-  }
 
-  # Nets that the scratch session released come back only where the router changed their wires.
-  puts [exec python3 scripts/def_wires.py --def ${prefix}_routed.def --nets ${prefix}_nets.txt \
-    --compare ${prefix}_held.def --moved ${prefix}_moved.txt --tcl ${prefix}_wires.tcl]
+  if {$violations == 0} {
+    # Nets that the scratch session released come back only where the router changed their wires.
+    puts [exec python3 scripts/def_wires.py --def ${prefix}_routed.def --nets ${prefix}_nets.txt \
+      --compare ${prefix}_held.def --moved ${prefix}_moved.txt --tcl ${prefix}_wires.tcl]
+    source ${prefix}_wires.tcl
+  } else {
+    # Where the scratch session cannot close, the nets are routed here on the global routes of this session,
+    # and the router moves other wires as it must. Every net whose wiring then differs is listed. The patch's
+    # own route has no global routes here and fails.
+    puts "eco_route: $tag left $violations violations in the scratch session; routing in this session instead"
+    set cell_count [llength [[block] getInsts]]
+    detailed_route -output_drc ${prefix}_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer
+    if {[llength [[block] getInsts]] != $cell_count} {
+      error "eco_route: the router added [expr {[llength [[block] getInsts]] - $cell_count}] cells, which no change list holds"
+    }
+    set fh [open ${prefix}_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $fh]]
+    close $fh
+    if {$violations > 0} {
+      error "eco_route: routing left $violations violations, listed in ${prefix}_drc.rpt"
+    }
+    write_def ${prefix}_routed.def
+    puts [exec python3 scripts/def_wires.py --def ${prefix}_routed.def --nets ${prefix}_nets.txt \
+      --compare ${prefix}_held.def --moved ${prefix}_moved.txt --tcl ${prefix}_wires.tcl]
+  }
   set released [read_names ${prefix}_moved.txt]
-  source ${prefix}_wires.tcl
 
   # Every net of two pins or more must be wired again.
   foreach name [concat $nets $released] {
@@ -82,7 +100,7 @@ proc route_held {nets cells tag} {
       error "eco_route: $name has no wire after the route"
     }
   }
-  file delete ${prefix}_held.def ${prefix}_wires.tcl
+  file delete ${prefix}_held.def ${prefix}_wires.tcl ${prefix}_routed.def
   puts "eco_route: $tag [llength $nets] nets routed, [llength $released] more moved by the router"
   return [concat $unwired $released]
 }

@@ -4,7 +4,7 @@ set tag $::env(ECO_ROUTE_TAG)
 # A scratch session that routes the ECO's nets while every other wire stays exactly where it is. The router
 # moves wires of other nets to make way, whatever their wire type, so each held net becomes a special net whose
 # shapes are special wires, which the router never moves. The caller takes the routed nets' wiring back from
-# the DEF that this session writes.
+# the DEF that this session writes, or routes them itself where violations are left here.
 read_def $flow_dir/${tag}_held.def
 set tech [[ord::get_db] getTech]
 set dbu [[block] getDbUnitsPerMicron]
@@ -352,22 +352,15 @@ while 1 {
     lappend fault_boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
   }
   puts "eco_route: attempt $attempt left [llength $routed_faults] violations on routed nets and $held_faults between held shapes alone"
-  if {$routed_faults eq {} || [dict size $held_wires] == 0} {
+  if {$routed_faults eq {} || $attempt == 4} {
     break
   }
-
-  # After four attempts, or where no held net stands near the faults, every held net gets its wires back and
-  # the router moves what it must, as in an ECO route without held wires.
-  foreach name [held_nets_near $fault_boxes [lindex {1 3 6 6} [expr {$attempt - 1}]] \
+  foreach name [held_nets_near $fault_boxes [lindex {1 3 6} [expr {$attempt - 1}]] \
       [expr {$attempt < 3 ? 200 : 100000}]] {
     dict set blocking $name 1
   }
-  if {$attempt == 4 || [dict size $blocking] == 0} {
-    foreach name [dict keys $held_wires] {
-      release_net $name
-    }
-    puts "eco_route: every held net is released"
-    continue
+  if {[dict size $blocking] == 0} {
+    break
   }
   foreach name [dict keys $blocking] {
     release_net $name

@@ -31,8 +31,8 @@ foreach inst [[block] getInsts] {
 }
 set_dont_touch $start_insts
 
-# Nets that the ECO has not touched keep release 1.0's wires and parasitics, which the sign-off passed, so no
-# round may change them.
+# Nets that the ECO has not touched keep release 1.0's wires and parasitics, which the sign-off passed, so the
+# design-rule and setup repair of a round leave them alone.
 set rerouted {}
 set fh [open $flow_dir/7_eco_rerouted.txt]
 foreach name [split [read $fh] "\n"] {
@@ -113,7 +113,17 @@ while {$items ne {} && $round < 3} {
   if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  # Hold can also fall short on a path that the ECO left alone, where a new register's clock sink made its
+  # capture clock later, so hold repair may pad any net.
+  foreach net $untouched_nets {
+    $net setDoNotTouch 0
+  }
   repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_timing_hold]
+  foreach net $untouched_nets {
+    if {![dict exists $rerouted [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
   detailed_placement
   foreach inst [[block] getInsts] {
     if {[info exists status([$inst getName])]} {
@@ -163,6 +173,7 @@ while {$items ne {} && $round < 3} {
   set rerouted_file [open $flow_dir/7_eco_rerouted.txt a]
   foreach name [concat [dict keys $touched] $released] {
     puts $rerouted_file $name
+    dict set rerouted $name 1
     set net [[block] findNet $name]
     if {$net ne "NULL"} {
       $net setDoNotTouch 0
