@@ -40,17 +40,19 @@ layout already had, and the cells that the patch left driving nothing were
 removed. Timing rounds on the sign-off's parasitics of release 1.0 then added
 buffers where the new paths needed them.
 
-.. csv-table:: Change against release 1.0 (make signoff, frozen check and change lists)
+.. csv-table:: Change against release 1.0 (change lists of the working build, commit 10a1765)
    :header: "", "Revision A (base)", "Revision B (derot)"
    :widths: 40 30 30
 
-   "Cells added by the patch", "284", "349"
-   "Cells added by timing repair", "70", "0"
+   "Cells added by the patch", "271", "317"
+   "Cells added by timing repair", "18", "1"
    "Start cells removed", "190", "232"
    "Start cells moved or resized", "0", "0"
-   "Nets routed again by the patch", "501", "631"
+   "Nets that the ECO routed", "507", "568"
+   "Other nets whose wires the router moved", "965", "102"
+   "Nets routed again in all", "1,472", "670"
    "New registers (scan flops)", "18", "18"
-   "New clock leaf buffers", "7", "7"
+   "New clock leaf buffers", "6", "7"
 
 - The new registers are ``u_ctrl.u_apb.drop_count_seen[15:0]`` on ``pclk``
   and ``u_ctrl.u_sequencer.abandon`` and ``discard_waiting`` on ``clk``. The
@@ -60,6 +62,16 @@ buffers where the new paths needed them.
   scan-enable nets elsewhere. ``runs/eco_base.png`` and ``runs/eco_derot.png``
   show each one, and the change lists (``7_function_change.rpt`` in each
   revision's build folder) give every added and removed cell with its place.
+- The ECO routes its own nets with every other wire of release 1.0 held in
+  place. Where a new cell sits on another net's Metal1 or Metal2, or the new
+  nets cannot get past, the router may move part of that net too. In revision
+  B it did so for 102 nets. In the base block the patch's 271 cells went into
+  the crowded control zone, the held route could not close there, and the
+  router moved other wires as it must. Every net whose wiring differs from
+  release 1.0's is in the change lists (``7_eco_rerouted.txt``), and the nets
+  that are not keep release 1.0's wires exactly. The sign-off's frozen check
+  also counts the nets that went with the removed cells (901 nets in revision
+  B).
 - The new registers hang on leaf buffers of their own on the branch of the
   clock tree that clocks their neighbours, at most eight to a leaf.
 - Each new register is stitched into the scan chain of a neighbour of the same

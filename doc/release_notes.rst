@@ -18,22 +18,22 @@ sign-off's extraction on them, puts the ECO into each, times and repairs it on t
 both revisions. Each sign-off holds placement, pins, pin order and outline to release 1.0's final DEF of its
 revision, and proves the ECO'd netlist equivalent to the fixed RTL.
 
-Release 1.1 is not yet released. On the working build, revision B's sign-off passed every check but
-``record`` (one figure, ``excepted_endpoints``, moved from 1,376 to 1,374 and was renewed), and the base
-block's sign-off failed ``electrical`` on one pin: the patch's route moved the wire of a start net
-(``net9452``, driven by ``rebuffer9452``) while the ECO's timing kept release 1.0's parasitics for it, so
-331.9 fF against the limit of 300 went unseen at the slow corner. ``signoff/pending`` lists it. The timing
-rounds are to take the flow's extraction for every net whose wires changed, and then the one-call sign-off on a
-clean clone, ``--release`` and ``make handoff`` follow. The record Release 1.1: functional ECO of release 1.0
-holds the runs so far.
+Release 1.1 is not yet released. The ECO routes its own nets with every other wire of release 1.0 held where it
+can, and lists every net whose wiring changed, so the timing rounds time each net on parasitics of its own
+wires. On the working build (layouts of commit ``10a1765``) revision B gave ``SIGNOFF PASS ketch_tsd-derot``
+with every project check passing. The base block failed only ``slack``: setup misses by 0.037 ns at the slow
+corner on two endpoints of the patched sequencer, which ``signoff/pending`` lists. The electrical miss of the
+first try (``rebuffer9452/X``, 331.9 fF against 300) is gone. The one-call sign-off on a clean clone,
+``--release`` and ``make handoff`` follow. The record Release 1.1: functional ECO of release 1.0 holds the runs
+so far.
 
 .. csv-table:: Open items of release 1.1
    :header: "Item", "Figure", "Cause"
    :widths: 28 32 40
 
-   "Base block, electrical check", "``rebuffer9452/X`` 331.9 fF against 300 fF, slow corner", "the router moved an untouched start net while routing the patch, and the ECO's timing took that net's parasitics from release 1.0"
-   "Revision B, whole sign-off after the renewed figure", "not repeated", "every check passed; ``record`` failed on ``excepted_endpoints`` (1,374 against 1,376), renewed by a run of that check with ``--record``"
-   "One-call ``make signoff`` on a clean clone, ``--release``, ``make handoff``", "not run for release 1.1", "the working-build runs and their fixes took the time"
+   "Base block, setup at the slow corner", "-0.037 ns on two endpoints (``u_ctrl.u_sequencer.state[2]`` to ``state[1]``)", "the ECO's rounds read +0.163 ns there on the flow's extraction of the nets that the ECO routed or moved; a closing round on the sign-off's extraction of the ECO'd layout is to follow"
+   "One-call ``make signoff`` on a clean clone, ``--release``, ``make handoff``", "not run for release 1.1", "the working-build runs and the fix of the ECO's route took the time"
+   "Nets routed again in the base block", "1,472 of 118,733 nets differ from release 1.0, 965 of them moved by the router for the ECO's own nets", "the patch's cells went into the crowded control zone, where the ECO's nets could not be routed around held wires; every changed net is listed and timed on its own wires"
    "Minimum reset length", "100 ns leaves 8.1 ns for two path delays; the base layout takes 4.87 ns with setup", "the crossing constraints bound each of the two paths at 7.8125 ns only; a constraint for them is to be written"
    "Release identity", "``ID`` reads as in release 1.0", "the fix changes no register; software cannot tell 1.1 from 1.0"
 

@@ -38,17 +38,18 @@ The patch
 ``scripts/eco_patch.py`` simulated the start layout's netlist and the fixed RTL's synthesized netlist on the
 same leaf values and took the cones of the endpoints that differ from the new netlist.
 
-.. csv-table:: The patch of each revision (7_function_patch.rpt, 7_function_change.rpt)
+.. csv-table:: The patch of each revision (7_function_patch.rpt, 7_function_change.rpt; first try, then the second try of commit 10a1765)
    :header: "", "Revision A (base)", "Revision B (derot)"
    :widths: 44 28 28
 
    "Endpoints changed", "60", "60"
    "Registers added, removed", "18, 4", "18, 4"
    "Cells in the patch, layout nets reused", "227, 154", "265, 183"
-   "Cells added in the layout by the patch", "284", "349"
+   "Cells added in the layout by the patch", "284, then 271", "349, then 317"
    "Start cells removed (left driving nothing)", "190", "232"
    "Start cells moved or resized", "0", "0"
-   "Nets routed again by the patch", "501", "631"
+   "Nets that the patch routed", "501, then 475", "631, then 567"
+   "Other nets whose wires the router moved", "not counted, then 718", "not counted, then 102"
    "Router violations after the patch's route", "0", "0"
 
 The first try drew the leaf values without bias. The sign-off's equivalence check then failed on five
@@ -71,10 +72,11 @@ Timing rounds and correlation
 -----------------------------
 
 Each timing session reads the sign-off's own extraction of the start layout (``parasitics/CORNER.spef``) for
-every net that the ECO left alone and the flow's extraction for the nets that it made or routed again, at the
-sign-off's corner. The base block's slow functional session read -1.029 ns before its rounds: the patch had
-given a start cell (a nand2_1 that no round may resize) a longer load. Three rounds closed it at +0.439 ns with
-70 cells. Revision B read -0.285 ns and closed in one round without a new cell.
+every net whose wires are release 1.0's, and the flow's extraction for the nets that the ECO routed or whose
+wires the router moved, at the sign-off's corner. In the second try the base block's slow functional session
+read -1.690 ns before its rounds (a start cell that no round may resize drives a longer load), and two rounds
+closed it at +0.163 ns with 26 cells; the fast shift session lifted one hold path from +0.020 to +0.039 ns
+with four. Revision B read -0.441 ns and closed at +0.249 ns in one round of three cells.
 
 .. csv-table:: Hold at the fast corner and setup at the slow corner, flow or ECO against the sign-off
    :header: "Run", "Hold, flow or ECO", "Hold, sign-off", "Setup, ECO", "Setup, sign-off"
@@ -82,88 +84,172 @@ given a start cell (a nand2_1 that no round may resize) a longer load. Three rou
 
    "Release 1.0, base", "+0.101 ns", "+0.043 ns", "n/a", "+0.440 ns"
    "Release 1.0, revision B", "+0.103 ns", "+0.036 ns", "n/a", "+0.286 ns"
-   "Release 1.1, base", "+0.043 ns", "+0.0430 ns", "+0.439 ns", "+0.2726 ns"
-   "Release 1.1, revision B", "+0.036 ns", "+0.0357 ns", "+0.249 ns", "+0.2855 ns"
+   "Release 1.1 first try, base", "+0.043 ns", "+0.0430 ns", "+0.439 ns", "+0.2726 ns"
+   "Release 1.1 first try, revision B", "+0.036 ns", "+0.0357 ns", "+0.249 ns", "+0.2855 ns"
+   "Release 1.1 second try, base", "+0.032 ns", "+0.0430 ns", "+0.163 ns", "-0.0370 ns"
+   "Release 1.1 second try, revision B", "+0.036 ns", "+0.0350 ns", "+0.249 ns", "+0.2863 ns"
 
 Release 1.0's flow read 58 to 67 ps more hold than the sign-off, because the sign-off gives the clock nets
 about 1.8 times the flow's resistance (record Closure of both revisions). Timed on the sign-off's own
-parasitics, the ECO's fast sessions read the sign-off's worst hold to within a picosecond, so that open item is
-closed for release 1.1. Setup did not correlate as well. The ECO read 36 ps less than the sign-off in revision B, on a patched path
-whose nets carry the flow's extraction, and 167 ps more in the base block (+0.439 against +0.273 ns, on an
-accumulator read path from ``u_ctrl.u_request_cdc.destination_request[64]`` to ``u_power.acc_rdata[2]``). The
-base block's sign-off gives the same cause for its electrical miss below: while routing the patch, the router
-moved wires of nets that the patch did not touch (the sign-off counts 1,658 rerouted nets against the 737 that
-the ECO listed), and the ECO timed those with release 1.0's parasitics.
+parasitics, the ECO's fast sessions read the sign-off's worst hold to within a picosecond in revision B and
+in the base block's first try, and 11 ps low in the base block's second try (shift mode), so that open item is
+closed for release 1.1. Setup correlates less well: revision B's worst setup at
+the sign-off is +0.2863 ns, as in release 1.0, against the ECO's +0.249 ns.
 
-Sign-off on the working build
------------------------------
+First try: the router moved untouched wires
+-------------------------------------------
 
-``make derot-signoff`` (commit ``7f42b6f``, working build) gave every check a pass but ``record``, which holds
-the figures to ``runs/signoff.csv`` within 2%: ``excepted_endpoints`` read 1,374 against release 1.0's 1,376.
-The run's figures are release 1.1's, so ``signoff run -D variant=derot --only exceptions --record`` renewed
-that figure, as the sign-off asks after a change that moves one. The full run with the renewed file was not
-repeated in this record.
-
-``make signoff-revision`` of the base block, as ``signoff run -D variant=base --record`` and its own checks
-(commit ``7f42b6f``, working build, 3,204 s for the sign-off), gave 29 passes and one failure::
+The first try routed the patch in the ECO's own session. ``make signoff-revision`` of the base block (commit
+``7f42b6f``, working build, 3,204 s for the sign-off) gave 29 passes and one failure::
 
    FAIL  electrical   18 of 19 items passed, 636 s
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer9452/X 331.9 fF (at most 300)
    SIGNOFF FAIL ketch_tsd-base (not signed off): 29 passed; failed: electrical
 
-``rebuffer9452`` is a start cell (a buf_1 on the APB reset state in the core domain). Its net keeps its
-loads, but the router moved its wire while routing the patch, and the ECO's timing took that net's
-parasitics from release 1.0, so no round saw it. ``signoff/pending`` lists the item. The fix is for the timing
-rounds to take the flow's extraction for every net whose wires changed, not only for the nets that the patch
-touched, and a round then buffers the net. The slack, frozen, equivalence (19,756 registers), DRC, LVS, drop
-and power checks passed; the frozen figures were 354 cells added, 190 removed, none moved or resized. The
-base rows of ``runs/signoff.csv`` are left at release 1.0's until a base run passes.
+``rebuffer9452`` is a start cell (a buf_1 on the APB reset state in the core domain). Its net kept its loads,
+but the router moved its wire while routing the patch (the sign-off counted 1,658 nets changed or gone,
+against the 737 that the ECO listed and about 190 that went with the removed cells), and the timing rounds
+took that net's parasitics from release 1.0, so no round saw it. The setup slack there, +0.2726 ns against the ECO's +0.439 ns, came from the same cause. Revision B's
+first try passed every check but ``record``, whose ``excepted_endpoints`` moved from 1,376 to 1,374.
 
-.. csv-table:: Before and after, sign-off figures
+Second try: routing with every other wire held
+----------------------------------------------
+
+The router loads the wires already in a design and moves them to make way, whatever their wire type. The
+ECO now writes the database as DEF and routes its nets in a scratch session in which every other net is a
+special net whose shapes are special wires (``flow/eco_route.tcl``, ``flow/eco_route_nets.tcl``), then takes
+the routed wiring back (``scripts/def_wires.py``). Nets whose Metal1 or Metal2 lies over a new cell, or that
+stand near a violation of a routed net, get their own wires back as ordinary wires, which the router keeps
+where it can. Only nets whose wiring then differs are taken back and listed. Where four attempts leave
+violations the nets are routed in the ECO's own session after all, and every net whose wiring differs from
+the start is listed. The design-rule and setup repair of the timing rounds leave nets that the ECO has not
+routed alone, so their wires and parasitics stay release 1.0's; hold repair may pad any net.
+
+Checks of the method, before it was used:
+
+- 2,482 nets of the base start layout, their wires removed and written back by ``def_wires.py``, gave a DEF
+  byte-identical to the start's.
+- 39 nets routed again in the scratch session: every other net's DEF text was unchanged.
+- ``def_wires.py`` exits 1 on a net that the DEF does not hold; the ECO's route stops on violations left on
+  routed nets (seen in the first attempts, below).
+
+The first attempts failed and were fixed: patches odd in both directions cannot be written as special wires
+(one grid step added), a patch grown by one database unit was off the manufacturing grid (4,643 markers), new
+cells on sites crossed by held Metal2 gave pins without access, which stopped the router, and held nets that
+were routed again from scratch came out far longer in the crowded control zone (``net12167`` from 466 to 1,753
+um, 64 nets over 50 um longer), which broke capacitance limits and made the timing rounds chase them. Giving
+released nets their own wires back ended the detours.
+
+Results of the second try (commit ``10a1765``, working build):
+
+- Revision B's patch routed 567 nets and the router moved 102 others; its two timing rounds routed 9 nets and
+  moved none. 670 nets differ from release 1.0's final DEF, and all 670 are in ``7_eco_rerouted.txt``; no
+  other net changed (a comparison of every net's DEF text, before and after the fill stage).
+- In the base block the held route of the patch left 12 violations after four attempts in the control zone,
+  so the patch's 475 nets were routed in the ECO's own session, which moved 718 other nets; the slow
+  functional round did the same and moved 524. 1,472 nets differ from release 1.0's final DEF, all of them
+  listed. The sign-off's frozen check counts the nets of the removed cells as well (1,654 in the base block,
+  901 in revision B).
+
+Sign-off on the working build
+-----------------------------
+
+``make derot-signoff SIGNOFF_FLAGS=--record`` (layout of commit ``42a7652``, rebuilt byte-identical by the
+scripts of ``10a1765``; working build, 5,259 s for the sign-off)::
+
+   PASS  frozen       5 of 5 items passed, 1391 s
+   PASS  mutants      2 of 2 items passed, 5259 s
+   SIGNOFF PASS ketch_tsd-derot: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``make signoff-revision SIGNOFF_FLAGS=--record`` of the base block (layout of commit ``10a1765``, working
+build, 3,517 s for the sign-off)::
+
+   FAIL  electrical   19 of 20 items passed, 666 s
+           fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row
+           ketch_tsd-base:electrical:capacitance/func/slow_1p08V_125C: remove the row
+   FAIL  slack        35 of 36 items passed, 696 s
+           fail setup/func/slow_1p08V_125C: -0.036971 ns (at least 0), u_ctrl.u_sequencer.state[2]$_DFFE_PN0P_/Q
+           to u_ctrl.u_sequencer.state[1]$_DFFE_PN0P_/D; 2 of 40691 endpoints miss, by 0.05109 ns in all
+   SIGNOFF FAIL ketch_tsd-base (not signed off): 28 passed; failed: slack, electrical
+
+The capacitance item of the first try now passes, and the electrical check failed only on its pending row,
+which was then removed. The setup miss is on a path of the patched sequencer: the patch's cells drive long
+nets in the crowded control zone (``rebuffer34610`` drives 178 fF at 1.13 ns of slew, ``eco_u_ctrl._05094_``
+110 fF at 1.51 ns). The ECO's slow session read +0.163 ns on that path. Two of its nets carry the same
+capacitance in the ECO's merged parasitics and in the sign-off's extraction of the ECO'd layout (within 2%),
+so the 0.20 ns lie in the resistance or the delay calculation of the nets that the ECO times on the flow's
+extraction. The figures that this run recorded were not kept: the base rows of ``runs/signoff.csv`` stay
+release 1.0's until a base run passes, and revision B's rows are this run's. ``signoff/pending`` now lists the setup miss in place of the electrical row. A run of the two checks
+alone with the new file (``signoff run -D variant=base --only electrical,slack``) read::
+
+   PASS  electrical   19 of 19 items passed, 319 s
+   OPEN  slack        35 of 36 items passed, 320 s
+   SIGNOFF PARTIAL ketch_tsd-base (not signed off): 1 passed; open: slack
+
+.. csv-table:: Before and after, sign-off figures (release 1.0 and the second try)
    :header: "Figure", "Base 1.0", "Base 1.1", "Revision B 1.0", "Revision B 1.1"
    :widths: 28 18 18 18 18
 
-   "Setup, functional slow", "+0.4398 ns", "+0.2726 ns", "+0.2863 ns", "+0.2855 ns"
-   "Setup, shift slow", "+27.593 ns", "+27.581 ns", "+27.266 ns", "+27.257 ns"
-   "Hold, worst (fast corner)", "+0.0430 ns", "+0.0430 ns", "+0.0357 ns", "+0.0357 ns"
-   "Power at the workload (typical)", "93.37 mW", "93.47 mW", "98.43 mW", "98.51 mW"
-   "Static drop VDD, VSS", "0.079%, 0.065%", "0.082%, 0.065%", "0.057%, 0.138%", "0.057%, 0.138%"
+   "Setup, functional slow", "+0.4398 ns", "-0.0370 ns", "+0.2863 ns", "+0.2863 ns"
+   "Hold, worst (fast corner)", "+0.0430 ns", "+0.0430 ns", "+0.0357 ns", "+0.0350 ns"
+   "Power at the workload (typical)", "93.37 mW", "93.47 mW", "98.43 mW", "98.53 mW"
+   "Static drop, worst rail", "0.079%", "0.083%", "0.138%", "0.138%"
    "Cells after synthesis", "90,904", "90,932", "100,014", "100,354"
-   "Placed cells", "117,690", "117,854", "125,867", "125,984"
-   "Standard-cell area", "2.1999 mm2", "2.2026 mm2", "2.3862 mm2", "2.3883 mm2"
+   "Placed cells", "117,690", "117,789", "125,867", "125,953"
+   "Standard-cell area", "2.1999 mm2", "2.2018 mm2", "2.3862 mm2", "2.3880 mm2"
+   "Cells added, removed (frozen check)", "n/a", "289, 190", "n/a", "318, 232"
    "DRC (590 rules), LVS", "0, clean", "0, clean", "0, clean", "0, clean"
    "Coverage, lines and branches", "99.0%, 98.8%", "99.02%, 98.8%", "99.0%, 97.5%", "99.05%, 97.5%"
    "Mutants, all and control", "26/30, 19/20", "26/30, 19/20", "26/30, 19/20", "26/30, 19/20"
 
+.. csv-table:: Worst setup and hold slack by mode and corner at the sign-off, ns (release 1.0, then the second try of 1.1; scripts/timing_summary.py on each sign-off folder)
+   :header: "Mode, corner", "Base setup", "Base hold", "Revision B setup", "Revision B hold"
+   :widths: 24 19 19 19 19
+
+   "functional, slow", "+0.440, -0.037", "+0.175, +0.176", "+0.286, +0.286", "+0.220, +0.219"
+   "functional, typical", "+1.696, +1.694", "+0.139, +0.139", "+1.170, +1.167", "+0.117, +0.116"
+   "functional, fast", "+1.960, +1.958", "+0.043, +0.043", "+1.621, +1.620", "+0.036, +0.035"
+   "shift, slow", "+27.593, +27.589", "+0.175, +0.176", "+27.266, +27.261", "+0.186, +0.179"
+   "shift, typical", "+28.880, +28.877", "+0.123, +0.139", "+28.729, +28.726", "+0.117, +0.116"
+   "shift, fast", "+29.606, +29.604", "+0.043, +0.043", "+29.547, +29.546", "+0.036, +0.035"
+
+Utilization follows the standard-cell area in the fixed core (5.364 mm2 less the macros): the base block's
+area grew by 0.09% and revision B's by 0.08%.
+
 The project's own checks
 ------------------------
 
-Revision B's own checks, run after its sign-off on the same layout, all passed: the layout report
-(``check_layout: 0 failed``), the outline and pins against the base floorplan (``check_floorplan: 613 passed,
-0 failed``), the strap current (worst 5.7% of the TopMetal1 limit), no shape on TopMetal2, the clock-slew
-limits (none set), the scan shift through all 32 chains (``SCAN PASS``, chain 31 of 1,291 flops), the
-four-state reset simulation (``XPROP PASS``), the equivalence with the RTL (``EQUIVALENT``, 4,390 compare
-points) and the read clock gates (``GATING PASS 13 gates, 79946 edges``).
+Revision B's own checks, run by ``make derot-signoff`` after its sign-off, all passed on the same layout
+(``check_layout: 0 failed``, ``check_floorplan: 613 passed, 0 failed``, the strap current, no shape on
+TopMetal2, no clock-slew limit set, ``SCAN PASS``, ``XPROP PASS``, ``EQUIVALENT`` with 4,390 compare points
+and ``GATING PASS 13 gates, 79946 edges``). That run rebuilt revision B's ECO with the scripts of commit
+``10a1765`` first, since they had changed after its layout was built, and the final DEF came out
+byte-identical to the signed-off one (MD5 ``cda451d52292801863f802eef6c7b267``).
 
-The base block's own checks, run after its sign-off, all passed: ``check_layout: 0 failed``,
+The base block's own checks were run on its layout beside its sign-off: ``check_layout: 0 failed``,
 ``check_floorplan: 613 passed, 0 failed``, strap current (worst 5.1% of the TopMetal1 limit), no shape on
-TopMetal2, the clock-slew limits, ``SCAN PASS`` (chain 31 of 523 flops), ``XPROP PASS`` and ``EQUIVALENT``
-(4,390 compare points). The read clock-gate check was still building its simulation when this record was
-written. A run of the electrical check alone with the pending row in place read ``OPEN  electrical`` (293 s).
+TopMetal2, no clock-slew limit set, ``SCAN PASS`` (32 chains), ``XPROP PASS`` and ``EQUIVALENT`` (4,390
+compare points) and ``GATING PASS 13 gates, 79786 edges``. The copy of these checks that ``make
+signoff-revision`` starts after the sign-off was stopped, since it built the same simulation in the same
+folder at the same time.
 
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of commit ``7f42b6f`` with an empty HOME passed in 80 minutes. It rebuilt release
-1.0's base layout byte for byte (``check-start``), built release 1.1's by the ECO, and its final DEF was
-byte-identical to the working build's (MD5 ``807e1af8dfe9c30f59da88cc23b48952``). The scan shift, four-state
-reset simulation and equivalence (EQUIVALENT, 4,390 compare points) passed on it.
+``.ci/run`` on a clean clone of commit ``7f42b6f`` with an empty HOME passed in 80 minutes; its base DEF was
+byte-identical to the working build's (MD5 ``807e1af8dfe9c30f59da88cc23b48952``). ``.ci/run`` on a clean
+clone of commit ``10a1765`` with an empty HOME passed in 78 minutes. It rebuilt release 1.0's base layout byte
+for byte, built release 1.1's base layout by the second try's ECO, and its final DEF was byte-identical to
+the working build's (MD5 ``49e28281cc51f706ccf02558a527ce9d``); scan shift, four-state reset simulation and
+equivalence passed.
 
 What was not run
 ----------------
 
 - ``make signoff`` in one call on a clean clone, the ``--release`` runs and ``make handoff`` for release 1.1.
-  The working-build runs above took the session's time, so release 1.1 is not yet released.
-- A whole sign-off of revision B after its ``excepted_endpoints`` figure was renewed.
-- The minimum reset length rests on two path delays that the constraints bound only at 7.8125 ns each. The
-  base layout meets it with 3.2 ns to spare (``make probe-reset-paths``), and a constraint is open.
+  The base block does not yet pass, so release 1.1 is not released.
+- A closing timing round on the sign-off's own extraction of the ECO'd layout, which the base block's setup
+  miss calls for.
+- The minimum reset length rests on two path delays that the constraints bound only at 7.8125 ns each. On the
+  second try's base layout ``make probe-reset-paths`` gave 3.74 and 0.42 ns at the slow corner, as on the
+  first, which meets it with 3.2 ns to spare; a constraint for the two paths is open.

@@ -373,3 +373,33 @@ here by ``make run-pictures``.
      - 0 (router)
      - n/a
      - Release 1.1: functional ECO of release 1.0
+   * - release 1.1 second try, revision B, ECO routed around held wires, make derot-signoff --record on the working build (layout of 10a1765)
+     - 64
+     - sign-off PASS, own checks pass; 670 nets differ from release 1.0, all listed
+     - +0.286
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 2.388
+     - Release 1.1: functional ECO of release 1.0
+   * - release 1.1 second try, base block, ECO routed in its own session where the held route left violations, make signoff-revision --record on the working build (layout of 10a1765)
+     - 64
+     - sign-off, FAIL on slack (2 endpoints), electrical now passes
+     - -0.037
+     - -0.051
+     - +0.043
+     - 0
+     - 0
+     - 2.202
+     - Release 1.1: functional ECO of release 1.0
+   * - release 1.1, .ci/run on a clean clone of 10a1765, empty HOME
+     - 64
+     - CI passed in 78 minutes, base DEF equal to the working build's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - Release 1.1: functional ECO of release 1.0

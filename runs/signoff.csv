@@ -17,21 +17,21 @@ ketch_tsd-base,setup_slack_ns,0.439845
 ketch_tsd-base,synth_cells,90904
 ketch_tsd-base,timed_endpoints,82806
 ketch_tsd-base,wire_length_um,7.39798e+06
-ketch_tsd-derot,bench_cycles,163888
+ketch_tsd-derot,bench_cycles,163906
 ketch_tsd-derot,bench_pass_cycles,16448
 ketch_tsd-derot,bench_stage_gap_cycles,2126
-ketch_tsd-derot,cell_area_um2,2.38622e+06
+ketch_tsd-derot,cell_area_um2,2.388e+06
 ketch_tsd-derot,core_area_um2,5.36427e+06
 ketch_tsd-derot,die_area_um2,5.40395e+06
 ketch_tsd-derot,excepted_endpoints,1374
 ketch_tsd-derot,exceptions,11
-ketch_tsd-derot,hold_slack_ns,0.035741
+ketch_tsd-derot,hold_slack_ns,0.034983
 ketch_tsd-derot,max_delays_ns,7.8125
 ketch_tsd-derot,pass_cycles,16448
 ketch_tsd-derot,period_ns,7.8125
-ketch_tsd-derot,power_mw,98.426
+ketch_tsd-derot,power_mw,98.5282
 ketch_tsd-derot,sequence_ms,17.7251
 ketch_tsd-derot,setup_slack_ns,0.28629
-ketch_tsd-derot,synth_cells,100014
-ketch_tsd-derot,timed_endpoints,91445
-ketch_tsd-derot,wire_length_um,7.41004e+06
+ketch_tsd-derot,synth_cells,100354
+ketch_tsd-derot,timed_endpoints,91515
+ketch_tsd-derot,wire_length_um,7.42853e+06
