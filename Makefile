@@ -53,8 +53,8 @@ endef
 
 $(SYNTH_DIR)/files.f: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@$(PYTHON) -c "import json, sys; sys.stdout.write(''.join(f + '\n' for f in json.load(open('$(DESIGN_JSON)'))['files']))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(PYTHON) -c "import json, sys; sys.stdout.write(''.join(f + '\n' for f in json.load(open('$(DESIGN_JSON)'))['files']))" > $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 synth: $(SYNTH_DIR)/files.f
 	@mkdir -p $(FLOW_DIR)
@@ -103,9 +103,11 @@ else
 eco: function-eco
 endif
 
+# A functional ECO's final stage starts from its closing rounds.
+FINAL_FROM := $(if $(filter flow,$(LAYOUT_SOURCE)),7_eco,7_close)
 final: eco
-	$(call stage,8_final,$(FLOW_DIR)/7_eco.sum $(FLOW_SETUP) flow/final.tcl $(HOOK_FINAL),$(FLOW_DIR)/8_final.odb,\
-	  $(call LAYOUT_RUN,flow/final.tcl,$(FLOW_DIR)/8_final.log) > /dev/null)
+	$(call stage,8_final,$(FLOW_DIR)/$(FINAL_FROM).sum $(FLOW_SETUP) flow/final.tcl $(HOOK_FINAL),$(FLOW_DIR)/8_final.odb,\
+	  FINAL_FROM=$(FINAL_FROM) $(call LAYOUT_RUN,flow/final.tcl,$(FLOW_DIR)/8_final.log) > /dev/null)
 
 # HAND-OFF VIEWS
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -187,15 +189,23 @@ check-sram-inputs: synth
 signoff-function:
 	signoff run signoff/ketch_tsd.toml --only lock,design,bench,coverage,mutants
 
-# The whole sign-off of the block: the base block from its own flow, then revision B from the base floorplan
-# (derot-signoff in eco/derot.mk). Both run even if the first fails, and the target fails at the end if any
-# check of either revision failed.
+# The whole sign-off of the block. The base block's start layout comes first, since revision B's start takes
+# its pins and outline from it. Both revisions' layouts are then built side by side, and each is signed off in
+# turn (derot-signoff in eco/derot.mk). Every step runs even if one before it fails, and the target fails at the
+# end if any check of either revision failed.
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory check-start-base || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	$(MAKE) --no-print-directory derot-signoff || status=1; \
 	echo "sign-off of both revisions:"; cat $(BUILD_DIR)/signoff/verdict_base.txt $(BUILD_DIR)/signoff/verdict_derot.txt; \
 	exit $$status
+
+.PHONY: signoff-layouts base-layout
+signoff-layouts: base-layout derot-layout
+
+base-layout: gds views
 
 # The kit's extra DRC rules on one revision's layout (SIGNOFF_VARIANT), in a copy of the configuration with them on
 # and a longer time-out. The released configuration leaves them out, as the sign-off's release bar does at this

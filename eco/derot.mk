@@ -81,9 +81,9 @@ DEROT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=designs/ketch_tsd_derot.js
   FLOW_DIR=$(DEROT_DIR)/flow NETCHECK_DIR=$(DEROT_DIR)/netcheck OUTLINE_FLOORPLAN=$(OUTLINE_FLOORPLAN) \
   PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS) ECO_RUNS="$(DEROT_ECO_RUNS)" \
   GATING_CASE=workload_b GATING_DIR=build/gating/derot ECO_START_FLOW=$(START_DIR)/derot/flow \
-  ECO_START_PARASITICS=$(START_DIR)/signoff_derot ECO_START_TARGET=start-derot-parasitics
+  ECO_START_PARASITICS=$(START_DIR)/signoff_derot ECO_START_TARGET=start-derot-parasitics ECO_CLOSE_CONFIG=close_derot
 
-.PHONY: derot-flow derot-signoff
+.PHONY: derot-flow derot-layout derot-signoff
 
 # With the whole flow, revision B takes its pins from the base floorplan. Its ECO starts from its own release 1.0
 # layout instead.
@@ -91,6 +91,9 @@ DEROT_BASE_STAGE := $(if $(filter flow,$(LAYOUT_SOURCE)),floorplan,)
 
 derot-flow: derot-rtl $(DEROT_BASE_STAGE)
 	$(DEROT_MAKE) flow
+
+derot-layout: derot-rtl $(DEROT_BASE_STAGE)
+	$(DEROT_MAKE) gds views
 
 derot-signoff: derot-rtl $(DEROT_BASE_STAGE)
 	$(DEROT_MAKE) signoff-revision

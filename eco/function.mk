@@ -139,6 +139,11 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 # Routing with every other wire held, in a scratch session.
 ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_route_nets.tcl scripts/def_wires.py tools/eco.mk tools/eco_route_hook.tcl
 
+# The closing rounds time the sign-off's own extraction of the layout that the timing rounds left, in each mode at
+# the corners that can miss (flow/eco_close.tcl).
+ECO_CLOSE_CONFIG ?= close_base
+CLOSE_RUNS := func:slow func:fast shift:fast shift:slow
+
 .PHONY: function-eco
 function-eco: synth $(ECO_START_TARGET)
 	$(call stage,7_function,$(FLOW_DIR)/1_synth.sum $(ECO_START_FLOW)/8_final.sum $(ECO_START_FLOW)/8_final.v $(FLOW_SETUP) \
@@ -159,6 +164,24 @@ function-eco: synth $(ECO_START_TARGET)
 	      $(call LAYOUT_RUN,flow/eco_timing.tcl,$(FLOW_DIR)/7_eco_$$session.log) > /dev/null; \
 	    grep "^eco:" $(FLOW_DIR)/7_eco_$$session.log; from=7_eco; done; \
 	  $(PYTHON) scripts/scan_chain_list.py --start $(ECO_START_FLOW)/scan_chains.txt --netlist $(FLOW_DIR)/7_eco.v \
+	    --output $(FLOW_DIR)/scan_chains.txt)
+	$(call stage,7_close,$(FLOW_DIR)/7_eco.sum signoff/$(ECO_CLOSE_CONFIG).toml $(FLOW_SETUP) flow/eco_close.tcl \
+	  scripts/spef_merge.py scripts/scan_chain_list.py $(ECO_ROUTE_FILES),$(FLOW_DIR)/7_close.odb,\
+	  rm -f $(FLOW_DIR)/7_close_*; \
+	  signoff run signoff/ketch_tsd.toml -D variant=$(ECO_CLOSE_CONFIG) --only parasitics -j $(START_SIGNOFF_JOBS) \
+	    --out $(FLOW_DIR)/close_signoff > $(FLOW_DIR)/close_signoff.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/close_signoff.log; echo "7_close: the sign-off's extraction failed"; exit 1; }; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -s $(FLOW_DIR)/close_signoff/parasitics/$$corner.spef || { echo "7_close: no $$corner.spef"; exit 1; }; done; \
+	  cp $(FLOW_DIR)/7_eco_added.txt $(FLOW_DIR)/7_close_added.txt; \
+	  cp $(FLOW_DIR)/7_eco_rerouted.txt $(FLOW_DIR)/7_close_rerouted.txt; \
+	  : > $(FLOW_DIR)/7_close_flow_nets.txt; \
+	  from=7_eco; for run in $(CLOSE_RUNS); do \
+	    session=$${run%%:*}_$${run##*:}; \
+	    MODE=$${run%%:*} CORNER=$${run##*:} CLOSE_FROM=$$from CLOSE_SIGNOFF_PARASITICS=$(FLOW_DIR)/close_signoff/parasitics \
+	      $(call LAYOUT_RUN,flow/eco_close.tcl,$(FLOW_DIR)/7_close_$$session.log) > /dev/null; \
+	    grep "^eco_close: $$session" $(FLOW_DIR)/7_close_$$session.log; from=7_close; done; \
+	  $(PYTHON) scripts/scan_chain_list.py --start $(ECO_START_FLOW)/scan_chains.txt --netlist $(FLOW_DIR)/7_close.v \
 	    --output $(FLOW_DIR)/scan_chains.txt)
 
 # The [frozen] tables list the start cells that each ECO removed. This rewrites both lists from the change lists.

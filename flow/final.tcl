@@ -1,5 +1,7 @@
 source flow/setup.tcl
-load_stage 7_eco
+
+# A functional ECO hands on the layout of its closing rounds.
+load_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "7_eco"}]
 
 # FILL
 # Plain fill cells only, since the kit's decap cells break Metal1 spacing (M1.b).
