@@ -53,8 +53,9 @@ endef
 
 $(SYNTH_DIR)/files.f: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@$(PYTHON) -c "import json, sys; sys.stdout.write(''.join(f + '\n' for f in json.load(open('$(DESIGN_JSON)'))['files']))" > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@new=$@.$$$$; \
+	$(PYTHON) -c "import json, sys; sys.stdout.write(''.join(f + '\n' for f in json.load(open('$(DESIGN_JSON)'))['files']))" > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth: $(SYNTH_DIR)/files.f
 	@mkdir -p $(FLOW_DIR)
