@@ -190,10 +190,12 @@ frozen-except:
 	$(PYTHON) scripts/frozen_except.py --changes $(FLOW_DIR)/7_function_change.rpt --toml signoff/base.toml
 	$(PYTHON) scripts/frozen_except.py --changes $(DEROT_DIR)/flow/7_function_change.rpt --toml signoff/derot.toml
 
-# Pictures of where each ECO put its cells, for the records.
+# Pictures of where each ECO put its cells, the patch's and the repair's, for the records.
 .PHONY: eco-pictures
 eco-pictures: final derot-flow
 	$(PYTHON) scripts/eco_picture.py --def $(START_DIR)/flow/8_final.def --macro-lef $(lastword $(ECO_LEF)) \
-	  --changes $(FLOW_DIR)/7_function_change.rpt --title "Base block" --output runs/eco_base.png
+	  --changes $(FLOW_DIR)/7_function_change.rpt --added $(FLOW_DIR)/7_close_added.txt \
+	  --final-def $(FLOW_DIR)/8_final.def --title "Base block" --output runs/eco_base.png
 	$(PYTHON) scripts/eco_picture.py --def $(START_DIR)/derot/flow/8_final.def --macro-lef $(lastword $(ECO_LEF)) \
-	  --changes $(DEROT_DIR)/flow/7_function_change.rpt --title "Revision B" --output runs/eco_derot.png
+	  --changes $(DEROT_DIR)/flow/7_function_change.rpt --added $(DEROT_DIR)/flow/7_close_added.txt \
+	  --final-def $(DEROT_DIR)/flow/8_final.def --title "Revision B" --output runs/eco_derot.png
