@@ -37,20 +37,21 @@ active-set registers, the settings gate and the event register), 18 registers
 are new and four are gone. Their new fan-in logic went into the routed
 database beside the logic it serves, reusing the nets whose function the
 layout already had, and the cells that the patch left driving nothing were
-removed. Timing rounds on the sign-off's parasitics of release 1.0 then added
-buffers where the new paths needed them.
+removed. Timing rounds on the sign-off's parasitics of release 1.0, then
+closing rounds on the sign-off's extraction of the ECO'd layout, added buffers
+where the new paths needed them.
 
-.. csv-table:: Change against release 1.0 (change lists of the working build, commit 10a1765)
+.. csv-table:: Change against release 1.0 (change lists of make signoff on a clean clone of commit 9e5576a)
    :header: "", "Revision A (base)", "Revision B (derot)"
    :widths: 40 30 30
 
    "Cells added by the patch", "271", "317"
-   "Cells added by timing repair", "18", "1"
+   "Cells added by timing and closing repair", "94", "1"
    "Start cells removed", "190", "232"
    "Start cells moved or resized", "0", "0"
-   "Nets that the ECO routed", "507", "568"
-   "Other nets whose wires the router moved", "965", "102"
-   "Nets routed again in all", "1,472", "670"
+   "Nets that the ECO routed", "586", "568"
+   "Other nets whose wires the router moved", "1,026", "102"
+   "Nets that differ from release 1.0", "1,607", "670"
    "New registers (scan flops)", "18", "18"
    "New clock leaf buffers", "6", "7"
 
@@ -58,17 +59,18 @@ buffers where the new paths needed them.
   and ``u_ctrl.u_sequencer.abandon`` and ``discard_waiting`` on ``clk``. The
   removed ones are the four flops of ``u_ctrl.u_window_dropped_event``.
 - The new cells sit in the control zone at the east edge, between about
-  (2250, 1130) and (2800, 1750) um, with a few repair buffers on long reset and
-  scan-enable nets elsewhere. ``runs/eco_base.png`` and ``runs/eco_derot.png``
+  (2250, 1130) and (2800, 1750) um. Repair buffers sit along the long nets of
+  the patched sequencer, north of the accumulator banks beside the control
+  zone, and a few on long reset and scan-enable nets elsewhere. ``runs/eco_base.png`` and ``runs/eco_derot.png``
   show each one, and the change lists (``7_function_change.rpt`` in each
   revision's build folder) give every added and removed cell with its place.
 - The ECO routes its own nets with every other wire of release 1.0 held in
   place. Where a new cell sits on another net's Metal1 or Metal2, or the new
   nets cannot get past, the router may move part of that net too. In revision
-  B it did so for 102 nets. In the base block the patch's 271 cells went into
-  the crowded control zone, the held route could not close there, and the
-  router moved other wires as it must. Every net whose wiring differs from
-  release 1.0's is in the change lists (``7_eco_rerouted.txt``), and the nets
+  B it did so for 102 nets. In the base block the patch's 271 cells and the
+  repair's 94 went into the crowded control zone, the held route could not
+  close there, and the router moved other wires as it must. Every net whose wiring differs from
+  release 1.0's is in the change lists (``7_close_rerouted.txt``), and the nets
   that are not keep release 1.0's wires exactly. The sign-off's frozen check
   also counts the nets that went with the removed cells (901 nets in revision
   B).

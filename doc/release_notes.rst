@@ -20,20 +20,20 @@ revision, and proves the ECO'd netlist equivalent to the fixed RTL.
 
 Release 1.1 is not yet released. The ECO routes its own nets with every other wire of release 1.0 held where it
 can, and lists every net whose wiring changed, so the timing rounds time each net on parasitics of its own
-wires. On the working build (layouts of commit ``10a1765``) revision B gave ``SIGNOFF PASS ketch_tsd-derot``
-with every project check passing. The base block failed only ``slack``: setup misses by 0.037 ns at the slow
-corner on two endpoints of the patched sequencer, which ``signoff/pending`` lists. The electrical miss of the
-first try (``rebuffer9452/X``, 331.9 fF against 300) is gone. The one-call sign-off on a clean clone,
-``--release`` and ``make handoff`` follow. The record Release 1.1: functional ECO of release 1.0 holds the runs
-so far.
+wires. Closing rounds then time every net on the sign-off's own extraction of the ECO'd layout, since the flow's
+extraction reads via-heavy nets fast (the platform's RC script gives each via a tenth of the technology LEF's
+resistance). ``make signoff SIGNOFF_FLAGS=--record`` in one call on a clean clone of commit ``9e5576a`` gave
+``SIGNOFF PASS ketch_tsd-base`` with every project check passing. Revision B's sign-off in that call had not
+ended at this commit; its final DEF is byte-identical to the layout that gave ``SIGNOFF PASS ketch_tsd-derot``
+on the working build. Its result, ``--release`` and ``make handoff`` follow. The record Release 1.1: functional ECO of release 1.0 holds the runs so far.
 
 .. csv-table:: Open items of release 1.1
    :header: "Item", "Figure", "Cause"
    :widths: 28 32 40
 
-   "Base block, setup at the slow corner", "-0.037 ns on two endpoints (``u_ctrl.u_sequencer.state[2]`` to ``state[1]``)", "the ECO's rounds read +0.163 ns there on the flow's extraction of the nets that the ECO routed or moved; a closing round on the sign-off's extraction of the ECO'd layout is to follow"
-   "One-call ``make signoff`` on a clean clone, ``--release``, ``make handoff``", "not run for release 1.1", "the working-build runs and the fix of the ECO's route took the time"
-   "Nets routed again in the base block", "1,472 of 118,733 nets differ from release 1.0, 965 of them moved by the router for the ECO's own nets", "the patch's cells went into the crowded control zone, where the ECO's nets could not be routed around held wires; every changed net is listed and timed on its own wires"
+   "Revision B in the one-call run, ``--release`` on both revisions, ``make handoff``", "revision B's sign-off in the one-call run had not ended; the others not run for release 1.1", "the one-call run on a clean clone came first, and the release bars compare its recorded figures"
+   "Nets routed again in the base block", "1,607 of the 118,809 nets differ from release 1.0, 1,026 of them moved by the router for the ECO's own nets", "the patch's and the closing round's cells went into the crowded control zone, where their nets could not be routed around held wires; every changed net is listed and timed on its own wires"
+   "Via resistance of the flow's extraction", "a tenth of the technology LEF's (2 ohm for 20 on Via1 to Via4)", "the platform's RC script sets it for estimates; the closing rounds set the LEF's values back, the timing views and release 1.0's flow do not, and the hand-off ships the sign-off's SPEF"
    "Minimum reset length", "100 ns leaves 8.1 ns for two path delays; the base layout takes 4.87 ns with setup", "the crossing constraints bound each of the two paths at 7.8125 ns only; a constraint for them is to be written"
    "Release identity", "``ID`` reads as in release 1.0", "the fix changes no register; software cannot tell 1.1 from 1.0"
 

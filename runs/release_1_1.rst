@@ -3,9 +3,9 @@ Release 1.1: functional ECO of release 1.0
 
 Release 1.1 puts the fix of findings R1 and R2 of the design review into both signed-off layouts of release
 1.0 as a functional ECO on their routed databases. This record holds the failing runs on release 1.0, the
-rebuild of the start layouts, the ECO and its timing rounds, the correlation of the ECO's timing with the
-sign-off, and the sign-off runs on the working build. The one-call ``make signoff`` on a clean clone, the
-``--release`` runs and the hand-off of release 1.1 were not run in this record (see What was not run).
+rebuild of the start layouts, the ECO with its timing and closing rounds, the correlation of the ECO's timing
+with the sign-off, the sign-off runs on the working build, and the one-call ``make signoff`` on a clean clone.
+The ``--release`` runs and the hand-off of release 1.1 were not run in this record (see What was not run).
 
 Failing runs on release 1.0
 ---------------------------
@@ -88,6 +88,8 @@ with four. Revision B read -0.441 ns and closed at +0.249 ns in one round of thr
    "Release 1.1 first try, revision B", "+0.036 ns", "+0.0357 ns", "+0.249 ns", "+0.2855 ns"
    "Release 1.1 second try, base", "+0.032 ns", "+0.0430 ns", "+0.163 ns", "-0.0370 ns"
    "Release 1.1 second try, revision B", "+0.036 ns", "+0.0350 ns", "+0.249 ns", "+0.2863 ns"
+   "Release 1.1 closing round, base, before its repair", "+0.043 ns", "+0.0430 ns", "-0.037 ns", "-0.0370 ns"
+   "Release 1.1 closing round, base, after it", "+0.033 ns", "+0.0430 ns", "+0.383 ns", "+0.4040 ns"
 
 Release 1.0's flow read 58 to 67 ps more hold than the sign-off, because the sign-off gives the clock nets
 about 1.8 times the flow's resistance (record Closure of both revisions). Timed on the sign-off's own
@@ -186,35 +188,116 @@ alone with the new file (``signoff run -D variant=base --only electrical,slack``
    OPEN  slack        35 of 36 items passed, 320 s
    SIGNOFF PARTIAL ketch_tsd-base (not signed off): 1 passed; open: slack
 
-.. csv-table:: Before and after, sign-off figures (release 1.0 and the second try)
+.. csv-table:: Before and after, sign-off figures (release 1.0; base 1.1 from the clean-clone run of commit 9e5576a, revision B 1.1 from the second try, whose layout that run rebuilt byte for byte)
    :header: "Figure", "Base 1.0", "Base 1.1", "Revision B 1.0", "Revision B 1.1"
    :widths: 28 18 18 18 18
 
-   "Setup, functional slow", "+0.4398 ns", "-0.0370 ns", "+0.2863 ns", "+0.2863 ns"
+   "Setup, functional slow", "+0.4398 ns", "+0.4040 ns", "+0.2863 ns", "+0.2863 ns"
    "Hold, worst (fast corner)", "+0.0430 ns", "+0.0430 ns", "+0.0357 ns", "+0.0350 ns"
    "Power at the workload (typical)", "93.37 mW", "93.47 mW", "98.43 mW", "98.53 mW"
    "Static drop, worst rail", "0.079%", "0.083%", "0.138%", "0.138%"
    "Cells after synthesis", "90,904", "90,932", "100,014", "100,354"
-   "Placed cells", "117,690", "117,789", "125,867", "125,953"
-   "Standard-cell area", "2.1999 mm2", "2.2018 mm2", "2.3862 mm2", "2.3880 mm2"
-   "Cells added, removed (frozen check)", "n/a", "289, 190", "n/a", "318, 232"
+   "Placed cells", "117,690", "117,865", "125,867", "125,953"
+   "Standard-cell area", "2.1999 mm2", "2.2027 mm2", "2.3862 mm2", "2.3880 mm2"
+   "Cells added, removed (frozen check)", "n/a", "365, 190", "n/a", "318, 232"
    "DRC (590 rules), LVS", "0, clean", "0, clean", "0, clean", "0, clean"
    "Coverage, lines and branches", "99.0%, 98.8%", "99.02%, 98.8%", "99.0%, 97.5%", "99.05%, 97.5%"
    "Mutants, all and control", "26/30, 19/20", "26/30, 19/20", "26/30, 19/20", "26/30, 19/20"
 
-.. csv-table:: Worst setup and hold slack by mode and corner at the sign-off, ns (release 1.0, then the second try of 1.1; scripts/timing_summary.py on each sign-off folder)
+.. csv-table:: Worst setup and hold slack by mode and corner at the sign-off, ns (release 1.0, then 1.1: base from the clean-clone run's report.json, revision B from the second try by scripts/timing_summary.py)
    :header: "Mode, corner", "Base setup", "Base hold", "Revision B setup", "Revision B hold"
    :widths: 24 19 19 19 19
 
-   "functional, slow", "+0.440, -0.037", "+0.175, +0.176", "+0.286, +0.286", "+0.220, +0.219"
-   "functional, typical", "+1.696, +1.694", "+0.139, +0.139", "+1.170, +1.167", "+0.117, +0.116"
-   "functional, fast", "+1.960, +1.958", "+0.043, +0.043", "+1.621, +1.620", "+0.036, +0.035"
+   "functional, slow", "+0.440, +0.404", "+0.175, +0.176", "+0.286, +0.286", "+0.220, +0.219"
+   "functional, typical", "+1.696, +1.694", "+0.139, +0.126", "+1.170, +1.167", "+0.117, +0.116"
+   "functional, fast", "+1.960, +1.959", "+0.043, +0.043", "+1.621, +1.620", "+0.036, +0.035"
    "shift, slow", "+27.593, +27.589", "+0.175, +0.176", "+27.266, +27.261", "+0.186, +0.179"
-   "shift, typical", "+28.880, +28.877", "+0.123, +0.139", "+28.729, +28.726", "+0.117, +0.116"
+   "shift, typical", "+28.880, +28.877", "+0.123, +0.126", "+28.729, +28.726", "+0.117, +0.116"
    "shift, fast", "+29.606, +29.604", "+0.043, +0.043", "+29.547, +29.546", "+0.036, +0.035"
 
 Utilization follows the standard-cell area in the fixed core (5.364 mm2 less the macros): the base block's
-area grew by 0.09% and revision B's by 0.08%.
+area grew by 0.13% and revision B's by 0.08%.
+
+Closing rounds on the sign-off's extraction
+-------------------------------------------
+
+The 0.20 ns of the base block's setup miss came from the vias. The platform's RC script, which the flow
+sources with the constraints for its wire estimates, sets each via layer's resistance in the database to a
+tenth of what the technology LEF gives the cut layer (Via1 to Via4 2 ohm for 20, TopVia1 0.4 for 4, TopVia2
+0.22 for 2.2; read back from the database before and after the script), and the extraction takes the via
+resistance from the database. The sign-off's extraction sets the LEF's values. The ECO's nets in the crowded
+control zone change layers often: the net from ``eco_u_ctrl._05094_`` (a ``nand3_1``, for which the library
+has no larger size) carries 0.097 pF and 270 ohm in the flow's extraction against 0.095 pF and 889 ohm in the
+sign-off's, and that stage took 1.42 ns in the ECO's round against 1.67 ns at the sign-off. The same cause
+explains the 1.8 times higher clock-net resistance that release 1.0's correlation found.
+
+A closing stage now follows the timing rounds (``7_close`` in ``eco/function.mk``). It runs the sign-off's
+extraction alone on the layout that the timing rounds left (``signoff/close_base.toml``,
+``signoff/close_derot.toml``), then one session a mode and corner (``flow/eco_close.tcl``: functional slow,
+functional fast, shift fast, shift slow) that times every net on that extraction and repairs what is open,
+with the same margins and the same freedom as the timing rounds. Nets that a closing round routes again are
+timed on the flow's extraction with the LEF's cut resistance set back. The timing rounds themselves are
+unchanged, so revision B's layout, which passed, is rebuilt as it was. The final stage of a functional ECO
+starts from ``7_close``.
+
+Run on a copy of the base block's ``7_eco`` layout (working build, commit ``fa1dc18``, eight threads)::
+
+   eco_close: func_slow setup -0.037 (TNS -0.051) hold 0.170 (TNS 0.000)
+   eco_close: func_slow 96 cells added or changed, 574 nets routed again
+   eco_close: func_slow setup 0.383 (TNS 0.000) hold 0.170 (TNS 0.000)
+   eco_close: func_fast setup 1.758 (TNS 0.000) hold 0.043 (TNS 0.000)
+   eco_close: shift_fast setup 29.403 (TNS 0.000) hold 0.033 (TNS 0.000)
+   eco_close: shift_slow setup 27.808 (TNS 0.000) hold 0.170 (TNS 0.000)
+
+The first session read the sign-off's worst setup slack and its total to the picosecond. Its repair added 76
+buffers (four for slew limits, 72 for setup) and resized two cells, all of them ECO cells, along the long nets
+of the patched sequencer, and legalization moved ECO cells only (96 added or changed in all); it took
+the path from ``state[2]`` to ``state[1]`` to +1.31 ns and left a path into ``u_power.acc_rdata[6]`` as the
+worst. Sizing alone could not help, since the slowest stage is a ``nand3_1``. The held route of the round
+left three shorts against the Metal5 straps in the scratch session, so the round's nets were routed in the
+ECO's own session, which moved other wires: 1,242 nets differ from release 1.0 and 365 are new, and a
+comparison of every net's DEF text found all of them in ``7_close_rerouted.txt``.
+
+The sign-off's electrical and slack checks on that copy's final DEF (``signoff run --only
+electrical,slack``)::
+
+   PASS  electrical   19 of 19 items passed, 384 s
+   PASS  slack        36 of 36 items passed, 386 s
+   figures: period_ns=7.8125 setup_slack_ns=0.40404 hold_slack_ns=0.043022
+
+The closing session read +0.383 ns where the sign-off reads +0.404 ns, 21 ps on the safe side, against 200
+ps on the unsafe side before. Revision B's closing sessions, in its rebuilt working build, found nothing open
+(functional slow +0.249 ns, hold +0.035 ns at the fast corner in both modes) and its final DEF came out
+byte-identical to the signed-off one (MD5 ``cda451d52292801863f802eef6c7b267``). The views of both
+revisions and release 1.0's flow keep the platform's via resistance; the hand-off ships the sign-off's own
+SPEF, and the flow's timing reports in the views stay optimistic on via-heavy nets (listed below).
+
+One-call sign-off on a clean clone
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in one call on a clean clone of commit ``9e5576a`` with an empty
+build folder and an empty HOME, from 11:22 UTC. It built release 1.0's base layout (byte-identical,
+``9f21adf7...``), then both revisions' layouts side by side: revision B's start came out byte-identical
+(``0c0a8462...``), both ECOs rebuilt their ``7_eco`` layouts byte for byte as on the working build (base
+``d2df1623...``), and the closing rounds read as in the copy above. Revision B's closing rounds changed nothing
+and its final DEF is the signed-off one (``cda451d5...``); the base block's final DEF equals the copy's
+(``e905287d4a1cd31a39be68d737ea5079``). The base block's sign-off took 4,145 s::
+
+   PASS  electrical   19 of 19 items passed, 796 s
+   PASS  slack        36 of 36 items passed, 876 s
+   PASS  frozen       5 of 5 items passed, 1012 s
+           note: placement: frozen.except allows 190 changes
+   PASS  drc          3 of 3 items passed, 4145 s
+   figures: ... power_mw=93.473 period_ns=7.8125 setup_slack_ns=0.40404 hold_slack_ns=0.043022 ...
+   SIGNOFF PASS ketch_tsd-base: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its own checks followed in the same call: ``check_layout: 0 failed``, ``check_floorplan: 613 passed, 0
+failed``, ``SCAN PASS`` (32 chains, 19,756 flops) and ``XPROP PASS``, with the rest below. The frozen check
+counted 365 cells added (271 by the patch, 18 by the timing rounds, 76 by the closing round), 190 removed, none
+moved or resized, and 1,788 nets changed or gone; 1,607 nets differ from release 1.0's final DEF (1,242
+changed, 365 new), 586 of them routed by the ECO and 1,026 moved by the router, all in ``7_close_rerouted.txt``.
+The read clock-gate check (``GATING PASS 13 gates, 79786 edges``) took 43 minutes, most of them compiling the
+bench. Revision B's sign-off then started in the same call, and had not ended at this record's commit.
 
 The project's own checks
 ------------------------
@@ -246,10 +329,12 @@ equivalence passed.
 What was not run
 ----------------
 
-- ``make signoff`` in one call on a clean clone, the ``--release`` runs and ``make handoff`` for release 1.1.
-  The base block does not yet pass, so release 1.1 is not released.
-- A closing timing round on the sign-off's own extraction of the ECO'd layout, which the base block's setup
-  miss calls for.
+- Revision B's sign-off and own checks in the one-call run had not ended at this record's commit. Its final
+  DEF there is byte-identical to the layout that passed on the working build.
+- The ``--release`` runs and ``make handoff`` for release 1.1, so release 1.1 is not released.
+- The timing views (``flow/views.tcl``) and release 1.0's flow extract with the platform's via resistance,
+  a tenth of the technology LEF's, so their timing reports read via-heavy nets fast. The hand-off's SPEF is
+  the sign-off's.
 - The minimum reset length rests on two path delays that the constraints bound only at 7.8125 ns each. On the
-  second try's base layout ``make probe-reset-paths`` gave 3.74 and 0.42 ns at the slow corner, as on the
-  first, which meets it with 3.2 ns to spare; a constraint for the two paths is open.
+  one-call run's base layout ``make probe-reset-paths`` gave 3.73 and 0.42 ns at the slow corner, as on the
+  second try's, which meets it with 3.2 ns to spare; a constraint for the two paths is open.

@@ -403,3 +403,33 @@ here by ``make run-pictures``.
      - 0 (router)
      - n/a
      - Release 1.1: functional ECO of release 1.0
+   * - release 1.1 closing rounds, base block, on a copy of the working build's ECO layout (commit fa1dc18), then the sign-off's electrical and slack checks alone on its final DEF
+     - 64
+     - sign-off electrical and slack PASS; flow read -0.037 before and +0.383 after one round of 96 cells
+     - +0.404
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - n/a
+     - Release 1.1: functional ECO of release 1.0
+   * - release 1.1, .ci/run on a clean clone of 9e5576a, empty HOME, beside the one-call sign-off run
+     - 64
+     - CI passed in 117 minutes, base DEF equal to the one-call run's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - Release 1.1: functional ECO of release 1.0
+   * - release 1.1, make signoff SIGNOFF_FLAGS=--record in one call on a clean clone of 9e5576a, base block
+     - 64
+     - sign-off PASS (30 checks), own checks pass
+     - +0.404
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.203
+     - Release 1.1: functional ECO of release 1.0

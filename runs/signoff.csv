@@ -1,22 +1,22 @@
 name,figure,value
-ketch_tsd-base,bench_cycles,163539
+ketch_tsd-base,bench_cycles,163555
 ketch_tsd-base,bench_pass_cycles,16384
 ketch_tsd-base,bench_stage_gap_cycles,2188
-ketch_tsd-base,cell_area_um2,2.19991e+06
+ketch_tsd-base,cell_area_um2,2.20266e+06
 ketch_tsd-base,core_area_um2,5.36427e+06
 ketch_tsd-base,die_area_um2,5.40395e+06
-ketch_tsd-base,excepted_endpoints,608
+ketch_tsd-base,excepted_endpoints,606
 ketch_tsd-base,exceptions,11
 ketch_tsd-base,hold_slack_ns,0.043022
 ketch_tsd-base,max_delays_ns,7.8125
 ketch_tsd-base,pass_cycles,16384
 ketch_tsd-base,period_ns,7.8125
-ketch_tsd-base,power_mw,93.3735
+ketch_tsd-base,power_mw,93.4729
 ketch_tsd-base,sequence_ms,17.6644
-ketch_tsd-base,setup_slack_ns,0.439845
-ketch_tsd-base,synth_cells,90904
-ketch_tsd-base,timed_endpoints,82806
-ketch_tsd-base,wire_length_um,7.39798e+06
+ketch_tsd-base,setup_slack_ns,0.404044
+ketch_tsd-base,synth_cells,90932
+ketch_tsd-base,timed_endpoints,82876
+ketch_tsd-base,wire_length_um,7.42561e+06
 ketch_tsd-derot,bench_cycles,163906
 ketch_tsd-derot,bench_pass_cycles,16448
 ketch_tsd-derot,bench_stage_gap_cycles,2126
