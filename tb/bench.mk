@@ -63,6 +63,8 @@ GATING_SOURCES = $(if $(GATING_RTL),$(addprefix $(GATING_RTL)/,$(notdir $(GATING
 .PHONY: check-read-gating check-read-gating-derot
 
 # The run passes only if its last lines are BENCH PASS and then GATING PASS with one gate for each SRAM macro.
+# The bench is compiled without optimization: its largest generated file took 42 minutes at the default and
+# 90 s without, and the workload then runs in 19 s instead of 4.
 check-read-gating:
 	@test -f $(DESIGN_JSON) || { echo "check-read-gating: $(DESIGN_JSON) missing"; exit 1; }
 	@case "$(BENCH_TOP) $(BENCH_PERIOD) $(GATING_SOURCES)" in *BENCH_JSON_ERROR*) echo "check-read-gating: $(DESIGN_JSON) unreadable"; exit 1;; esac
@@ -72,7 +74,7 @@ check-read-gating:
 	@mkdir -p $(GATING_DIR)
 	@rm -f $(GATING_DIR)/run.log
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
-	  --top-module $(BENCH_TOP) --build-jobs $(BENCH_JOBS) -Mdir $(GATING_DIR)/obj -o Vketch_tsd_tb \
+	  --top-module $(BENCH_TOP) --build-jobs $(BENCH_JOBS) -MAKEFLAGS OPT_FAST=-O0 -Mdir $(GATING_DIR)/obj -o Vketch_tsd_tb \
 	  $(GATING_SOURCES) $(BENCH_MODELS) $(BENCH_SRAM_MODELS) > $(GATING_DIR)/build.log 2>&1 \
 	  || { tail -30 $(GATING_DIR)/build.log; echo "check-read-gating: build failed"; exit 1; }
 	@$(GATING_DIR)/obj/Vketch_tsd_tb +verilator+quiet +case=$(GATING_CASE) +period_ns=$(BENCH_PERIOD) \
