@@ -296,8 +296,10 @@ failed``, ``SCAN PASS`` (32 chains, 19,756 flops) and ``XPROP PASS``, with the r
 counted 365 cells added (271 by the patch, 18 by the timing rounds, 76 by the closing round), 190 removed, none
 moved or resized, and 1,788 nets changed or gone; 1,607 nets differ from release 1.0's final DEF (1,242
 changed, 365 new), 586 of them routed by the ECO and 1,026 moved by the router, all in ``7_close_rerouted.txt``.
-The read clock-gate check (``GATING PASS 13 gates, 79786 edges``) took 43 minutes, most of them compiling the
-bench. Revision B's sign-off then started in the same call, and had not ended at this record's commit.
+The read clock-gate check (``GATING PASS 13 gates, 79786 edges``) took 43 minutes, 42 of them compiling the
+bench's largest generated file. Compiled without optimization (commit ``3a1c9e6``), the same check took 119 s
+on the working build with the same result, which brings the one-call run to about five hours. Revision B's
+sign-off then started in the same call, and had not ended at this record's commit.
 
 The project's own checks
 ------------------------
