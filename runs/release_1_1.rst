@@ -299,7 +299,9 @@ changed, 365 new), 586 of them routed by the ECO and 1,026 moved by the router, 
 The read clock-gate check (``GATING PASS 13 gates, 79786 edges``) took 43 minutes, 42 of them compiling the
 bench's largest generated file. Compiled without optimization (commit ``3a1c9e6``), the same check took 119 s
 on the working build with the same result, which brings the one-call run to about five hours. Revision B's
-sign-off then started in the same call, and had not ended at this record's commit.
+sign-off then started in the same call (15:04 UTC), and had not ended at this record's commit: by 16:01 UTC
+25 of its checks had passed (among them slack, electrical, frozen, equiv, routing and lvs), none had failed,
+and ir, gatesim, mutants and drc were still running.
 
 The project's own checks
 ------------------------
