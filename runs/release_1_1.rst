@@ -275,6 +275,10 @@ SPEF, and the flow's timing reports in the views stay optimistic on via-heavy ne
 One-call sign-off on a clean clone
 ----------------------------------
 
+A first call on a clean clone of commit ``ee8e302`` stopped at once: both layouts' makes wrote the start
+layout's file list through a temporary file whose name the make recipe took in one shell and used in another
+(``mv: cannot stat 'build/start/synth/files.f.20165'``). Commit ``9e5576a`` names and uses it in one shell.
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran in one call on a clean clone of commit ``9e5576a`` with an empty
 build folder and an empty HOME, from 11:22 UTC. It built release 1.0's base layout (byte-identical,
 ``9f21adf7...``), then both revisions' layouts side by side: revision B's start came out byte-identical
@@ -336,6 +340,8 @@ What was not run
 - Revision B's sign-off and own checks in the one-call run had not ended at this record's commit. Its final
   DEF there is byte-identical to the layout that passed on the working build.
 - The ``--release`` runs and ``make handoff`` for release 1.1, so release 1.1 is not released.
+- ``signoff/pending`` lists these items, the moved nets and the reset-path constraint under the project's own
+  keys; no sign-off check fails.
 - The timing views (``flow/views.tcl``) and release 1.0's flow extract with the platform's via resistance,
   a tenth of the technology LEF's, so their timing reports read via-heavy nets fast. The hand-off's SPEF is
   the sign-off's.

@@ -433,3 +433,23 @@ here by ``make run-pictures``.
      - 0
      - 2.203
      - Release 1.1: functional ECO of release 1.0
+   * - release 1.1, make signoff in one call on a clean clone of ee8e302
+     - 64
+     - stopped at once: the file-list rule's temporary name differed between two shells (fixed in 9e5576a)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.1: functional ECO of release 1.0
+   * - release 1.1, the same one-call run of 9e5576a, revision B
+     - 64
+     - sign-off running at this commit: 25 checks passed, none failed; final DEF equal to the signed-off one
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.388
+     - Release 1.1: functional ECO of release 1.0
