@@ -7,6 +7,10 @@ cells = 210000                  # ceiling: twice the specification's estimate of
 [limits]
 ir_drop_pct = 3.0               # static drop per rail
 
+# Every target holds at the slow corner, the static drop too.
+[power]
+corner = "slow_1p08V_125C"
+
 [routing]
 top_layer = "Metal5"            # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"  # grid on Metal5 and TopMetal1; TopMetal2 is left to the chip
