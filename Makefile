@@ -26,7 +26,7 @@ FUNC_SDC := constraints/ketch_tsd_func.sdc
 SHIFT_SDC := constraints/ketch_tsd_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/ketch_tsd.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: signoff signoff-revision all flow synth floorplan pdn place cts route eco final gds views picture run-pictures report check early clean-flow check-layout check-lag-engines check-sram-inputs signoff-function ci
+.PHONY: signoff signoff-revision all flow synth floorplan pdn place cts route eco final gds views picture run-pictures report check early clean-flow check-layout check-lag-engines check-sram-inputs check-reset-crossings signoff-function ci
 
 all: flow
 
@@ -186,6 +186,11 @@ check-lag-engines:
 check-sram-inputs: synth
 	$(PYTHON) scripts/check_sram_inputs.py $(NETLIST)
 
+# A reset state that asserts asynchronously must enter the other clock domain through a synchronizer only.
+check-reset-crossings: synth
+	$(PYTHON) scripts/check_reset_crossings.py $(NETLIST) --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) \
+	  --reset rst_n=clk --reset presetn=pclk --hold test_mode=0 --hold scan_en=0
+
 # SIGN-OFF
 signoff-function:
 	signoff run signoff/ketch_tsd.toml --only lock,design,bench,coverage,mutants
@@ -246,8 +251,8 @@ probe-clock-rc:
 	$(PYTHON) scripts/spef_net.py --pin $(PROBE_NET_PIN) $(SIGNOFF_RESULTS)/parasitics/typ_1p20V_25C.spef \
 	  $(FLOW_DIR)/views/ketch_tsd_typ.spef
 
-# The two path delays that the minimum reset length leaves room for (specification, section Resets), timed on the
-# final layout with the sign-off's extraction. It reads what make signoff left and builds nothing.
+# The two reset pin paths that the minimum reset length and the reset order rest on (specification, section
+# Resets), timed on the final layout with the sign-off's extraction. It reads what make signoff left and builds nothing.
 PROBE_RESET_CORNER ?= slow
 PROBE_RESET_SPEF ?= $(SIGNOFF_RESULTS)/parasitics/slow_1p08V_125C.spef
 .PHONY: probe-reset-paths
@@ -270,7 +275,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_VARIANT ?= base
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence \
-  check-read-gating
+  check-read-gating check-reset-crossings
 signoff-revision: gds views
 	@mkdir -p $(BUILD_DIR)/signoff
 	@rm -f $(BUILD_DIR)/signoff/verdict_$(SIGNOFF_VARIANT).txt
@@ -287,7 +292,7 @@ signoff-revision: gds views
 
 # The continuous-integration checks, in order of cost. The placement checks run on release 1.0's base layout,
 # which the ECO starts from, and the layout checks on release 1.1's.
-ci: check-cases model-test check-lag-engines signoff-function synth check-sram-inputs start-placement-checks \
+ci: check-cases model-test check-lag-engines signoff-function synth check-sram-inputs check-reset-crossings start-placement-checks \
   check-start-base check-layout check-outline gds check-no-topmetal2 check-clock-slew-limit netlist-checks
 
 .PHONY: start-placement-checks

@@ -21,6 +21,7 @@
     "rtl/ketch_power.sv",
     "rtl/ketch_power_bank.sv",
     "rtl/ketch_report_fifo.sv",
+    "rtl/ketch_reset_delay.sv",
     "rtl/ketch_reset_sync.sv",
     "rtl/ketch_square.sv",
     "rtl/ketch_sram.sv",

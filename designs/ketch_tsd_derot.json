@@ -22,6 +22,7 @@
     "build/derot/rtl/ketch_power.sv",
     "build/derot/rtl/ketch_power_bank.sv",
     "build/derot/rtl/ketch_report_fifo.sv",
+    "build/derot/rtl/ketch_reset_delay.sv",
     "build/derot/rtl/ketch_reset_sync.sv",
     "build/derot/rtl/ketch_square.sv",
     "build/derot/rtl/ketch_sram.sv",

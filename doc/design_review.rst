@@ -129,9 +129,9 @@ Reset and crossing review
    * - C3
      - An asynchronous assertion of ``rst_n`` can clear an SRAM address or control register inside the macro's hold window and corrupt a stored word, which neither an edge-sampled model nor static timing shows.
      - high
-     - The core reset is synchronized on assertion as well as release, so every register that drives a macro changes only at a clock edge and its reset paths are timed for recovery and removal. Those registers have no asynchronous reset from a raw input.
-     - ``scripts/check_sram_inputs.py`` on the netlist (to be written), the sign-off's slack check (recovery and removal)
-     - passed: ``scripts/check_sram_inputs.py`` on the netlist (988 input bits) and the sign-off's slack check (recovery and removal)
+     - The core reset is synchronized on assertion as well as release, so every register that drives a macro changes only at a clock edge and its reset paths are timed for recovery and removal. Those registers have no asynchronous reset from a raw input. Each domain takes the other's reset state through a synchronizer of its own clock with no asynchronous clear, so that no load decision or clock-gate enable of a crossing changes between clock edges.
+     - ``scripts/check_sram_inputs.py`` on the netlist (to be written), the sign-off's slack check (recovery and removal), ``make check-reset-crossings`` on each revision's netlist
+     - passed: ``scripts/check_sram_inputs.py`` on the netlist (988 input bits) and the sign-off's slack check (recovery and removal); ``make check-reset-crossings`` passes on both revisions' netlists and fails on release 1.0's (104 crossings)
    * - C4
      - ``presetn`` during a replica write can clear the APB-side address and data registers while the core still sees the request, and write zeros to word 0 or to a mixed address.
      - high
@@ -186,7 +186,7 @@ on release 1.1's.
    * - R4
      - The interface allowed a core access to wait up to 128 ``clk`` cycles, while the minimum reset length was derived as if a handshake cleared in about 83 ns.
      - low
-     - The specification derives the worst answer of a core access (20 ``clk`` cycles for a replica access, 7 for an accumulator read), the interface states these bounds, and the reset-length derivation uses them. It leaves 8.1 ns within the 100 ns for two path delays, which the crossing constraints do not bound that tightly. The layout meets it (``make probe-reset-paths``); a constraint for the two paths is open.
+     - The specification derives the worst answer of a core access (20 ``clk`` cycles for a replica access, 7 for an accumulator read), the interface states these bounds, and the reset-length derivation uses them. It rests on one path delay, ``presetn`` to the core's synchronizer, which the reset ports' maximum delay bounds at one core period, and leaves 8.1 ns of the 100 ns beyond it.
      - ``make probe-reset-paths`` on the final layouts
-     - document corrected, constraint open
+     - document corrected
 

@@ -217,8 +217,8 @@ the reset state of each domain to reach the other and for every handshake betwee
 .. csv-table:: Reset timing
    :header: "Reset", "Domain enters reset", "Domain leaves reset"
 
-   ``rst_n``, "two ``clk`` cycles after the pin falls (the APB side sees it at once)", two ``clk`` cycles after the pin rises
-   ``presetn``, at once, two ``pclk`` cycles after the pin rises
+   ``rst_n``, "two ``clk`` cycles after the pin falls (the APB side sees it two or three ``pclk`` cycles after the pin falls)", two ``clk`` cycles after the pin rises
+   ``presetn``, "at once (the core sees it two or three ``clk`` cycles after the pin falls)", two ``pclk`` cycles after the pin rises
 
 At power-up both resets are applied. After either reset the block sends its programmed settings to the core
 again, so the host does not need to rewrite them after a core reset alone. An APB transfer presented in the first

@@ -500,7 +500,7 @@ These bounds hold in both revisions and for every lag-engine count.
 
 While ``STATUS.CORE_RESET`` is 1, a core access completes at once with
 ``apb_pslverr`` = 1. An access that is waiting for the core domain when the
-core reset asserts completes the same way; a write then may or may not have
+core reset asserts completes the same way once ``STATUS.CORE_RESET`` is 1; a write then may or may not have
 taken place, but no other word is changed.
 
 Requests on one resource
@@ -541,10 +541,10 @@ The APB domain enters reset as soon as ``presetn`` falls. The core domain
 enters reset two ``clk`` cycles after ``rst_n`` falls, because its reset is
 synchronized to ``clk`` on assertion as well as on release: the registers
 that drive the SRAM macros then change only at clock edges, and a reset
-never disturbs a memory access in mid-cycle. The APB domain sees the core
-reset (``STATUS.CORE_RESET``) as soon as ``rst_n`` falls, before the core
-domain enters it. Each domain leaves reset two cycles of its own clock
-after its reset input rises.
+never disturbs a memory access in mid-cycle. Each domain sees the other's
+reset two or three cycles of its own clock after the other reset input
+falls (``STATUS.CORE_RESET`` in the APB domain). Each domain leaves reset two
+cycles of its own clock after its reset input rises.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while the core domain is in

@@ -568,14 +568,46 @@ timing would show.
 The APB reset asserts at once and releases after two ``pclk`` flops. In test
 mode both synchronizers are bypassed and the resets come from the pins.
 
-The APB domain sees the core reset through its own synchronizer, which
-``rst_n`` clears asynchronously and ``pclk`` releases after two edges. It
-therefore sees the core reset as soon as the pin falls, before the core
-enters reset and before any toggle from the core can change. On release the
-two ``pclk`` edges take at least 20 ns, while the core leaves reset at most
-2 x 7.8125 = 15.6 ns after the pin rises. The APB side thus does not treat the
-core as running before it is, with a margin of about 4.4 ns. The APB reset
-state reaches the core domain in the same way.
+Each domain sees the other's reset through a synchronizer of its own clock
+that samples the other reset pin with no asynchronous clear, so the view
+asserts and releases two edges of the receiving clock after the pin. The
+other domain's reset state decides what crossing registers load: the take of
+a memory request and of the settings set in the core, and the start, abort
+and resend of a transfer in the APB domain. If it changed between clock
+edges, a clock gate could close on a changing enable and load part of a
+request or settings set, and a register could go one way while the gate
+went the other. Taken at clock edges, a request or settings set is loaded
+whole or not at all. ``make check-reset-crossings`` holds this on the
+synthesized netlist of each revision. It follows each reset pin, and every
+register output that the pin clears asynchronously, through the logic that
+depends on it, and fails if it reaches a register, clock gate or macro of
+the other domain other than the first flop of a synchronizer.
+
+Two bounds follow from the pins and the clocks. The constraints bound the
+delay of each reset pin to every register that it reaches at one core
+period, 7.8125 ns (``set_max_delay`` from the reset ports), and ``pclk`` has a
+period of 20 ns to 23 ns (Ketch-TSD interface, section Ports).
+
+The APB domain sees the core reset two or three ``pclk`` edges after the pin
+has reached its synchronizer, so at most 7.8125 + 2 x 23 = 53.8 ns after
+``rst_n`` falls. The counts and event toggles that cross to the APB domain
+must not change before that synchronizer has sampled the fall, or a Gray
+count could be read as a mixture of its old value and 0 and a toggle could
+raise an event that did not happen. A change that the APB domain samples at
+the same edge as the reset, or later, reaches the output of its two-flop
+synchronizer no earlier than the reset does, and from then on the counts
+are masked and the events muted. The counts and toggles are therefore reset
+by a copy of the core reset that two more ``clk`` flops delay. They change no
+earlier than 3 x 7.8125 = 23.4 ns after the fall (one ``clk`` cycle in the
+core's synchronizer at the earliest and two in the delay), while the pin
+reaches the APB domain's synchronizer within 7.8125 ns. They leave reset two
+``clk`` cycles after the rest of the core, before any event can occur, since
+every event needs a window.
+
+On release the two ``pclk`` edges take at least 20 ns, while the core leaves
+reset at most 2 x 7.8125 = 15.6 ns after the pin rises. The APB side thus
+does not treat the core as running before it is, with a margin of about
+4.4 ns.
 
 After either reset ends, the APB domain sends the whole settings bundle to the
 core again, and the core accepts no window until it has received it. Without
@@ -591,39 +623,38 @@ register on each side this takes about three cycles of each clock,
 3 x 20 + 3 x 7.8125 = 83 ns, while no core access is waiting.
 
 After a core reset the wait of a core access for its memory does not enter
-this. The APB domain answers the waiting access at once with ``apb_pslverr``,
-and the core domain drops it when it enters reset two ``clk`` cycles after
-``rst_n`` falls, which clears the request that it holds and its acknowledge.
-The handshake is then idle within 2 x 7.8125 + 3 x 20 = 75.6 ns of the fall,
-inside the 83 ns above.
+this. The core domain drops the access when it enters reset, at most three
+``clk`` cycles after ``rst_n`` falls, which clears the request synchronizer,
+the access that it holds and its acknowledge. The APB domain sees the core
+reset at most 53.8 ns after the fall, answers a waiting access with
+``apb_pslverr`` and lowers its request at the next edge, 76.8 ns after the
+fall and inside the 100 ns.
 
-After an APB reset the wait does enter. The core domain finishes an access
-that it has already taken and answers it at most 20 ``clk`` cycles after
-taking it (the bound in the Ketch-TSD interface, section Core accesses). It
-raises the acknowledge in the next cycle and lowers it one cycle later,
-because the request has fallen by then. The APB domain must not start a new
-core access before that acknowledge has fallen, or it would take it as the
-answer to the new access. It samples the acknowledge for its first new access
-at the fifth ``pclk`` edge after ``presetn`` rises (two edges of the reset
-synchronizer and three in which it waits for its synchronizers from the core
-to settle), at least 4 x 20 = 80 ns after the rise. If the core takes the
-request just as ``presetn`` falls, the reset must therefore last at least::
+After an APB reset the wait does enter. The core stops taking requests once
+its own view of the APB reset has asserted. The pin reaches that
+synchronizer within 7.8125 ns and is sampled cleanly at most one ``clk``
+cycle later (plus the setup time), and the view asserts at the next edge.
+The last request can be taken at that edge, at most
+7.8125 + 2 x 7.8125 = 23.4 ns after ``presetn`` falls. The core finishes an access that it has already taken and
+answers it at most 20 ``clk`` cycles after taking it (the bound in the
+Ketch-TSD interface, section Core accesses). An answer that comes after the
+request has fallen, or while the core sees the APB reset, raises no
+acknowledge, so no stale acknowledge is left behind for the next access. The
+answer must still come before the core can see the next request, or it would
+raise the acknowledge of that one. The APB domain raises the request of its
+first new access no earlier than the fifth ``pclk`` edge after ``presetn``
+rises, at least 4 x 20 = 80 ns after the rise, and the core's synchronizer
+shows it one ``clk`` edge after it arrives at the earliest. The reset must
+therefore last at least::
 
-   22 x 7.8125 - 4 x 20 = 171.9 - 80 = 91.9 ns
+   23.4 + 20 x 7.8125 - 7.8125 - 4 x 20 = 171.9 - 80 = 91.9 ns
 
-plus two path delays. One is the delay of the APB reset state to the core's
-request logic, which may take a request until the reset state arrives. The
-other is the delay of the acknowledge to the ``pclk`` synchronizer. A reset of
-100 ns leaves 8.1 ns for the two together. The crossing constraints allow up
-to 7.8125 ns on each, and at that limit the reset would need
-91.9 + 2 x 7.8125 = 107.5 ns and a setup time.
-
-On the base block of release 1.1, timed on the sign-off's extraction at the
-slow corner (``make probe-reset-paths``), the first path takes 3.73 ns and the
-second 0.42 ns, 4.87 ns with the setup times of their end registers. The
-100 ns therefore hold for this layout with 3.2 ns to spare. The constraints
-do not yet bound the two paths that tightly, so a layout that used their full
-7.8125 ns would not meet the 100 ns. This is an open item of release 1.1.
+plus the setup time, which 100 ns covers with 8.1 ns to spare. The only path
+delay in this sum is that of ``presetn`` to the core's synchronizer, which the
+constraints bound. An acknowledge raised before the core saw the APB reset
+falls one ``clk`` cycle after the request synchronizer does, at most about
+60 ns after ``presetn`` falls with every path at its constrained bound, long
+before the APB domain samples it again.
 
 Crossings
 ~~~~~~~~~
@@ -654,7 +685,7 @@ Crossings
      - Two-flop synchronizer
    * - Core reset state, APB reset state
      - both
-     - Asynchronous-assert synchronizer
+     - Two-flop synchronizer of the receiving clock, asserting and releasing at its edges
 
 The data registers of the handshakes have no reset and load only while
 request and acknowledge are both low. A reset of the sending domain during a
@@ -690,10 +721,11 @@ by the number of drops since the previous sample. A change would be missed
 only if a multiple of 2^16 drops fell between two samples.
 
 Event receivers, and the comparison of the drop count with its previous
-value, follow their inputs without raising an event while the core is in
-reset and for three ``pclk`` cycles after an APB reset. A reset of one domain
-alone returns its toggles and counts to 0, and this must not look like an
-event on the other side.
+value, follow their inputs without raising an event while the APB domain
+sees the core in reset and for three ``pclk`` cycles after an APB reset. A
+reset of one domain alone returns its toggles and counts to 0, and this must
+not look like an event on the other side. For a core reset the toggles and
+counts are therefore reset after the APB domain has seen it (see Resets).
 
 A core access is refused with ``apb_pslverr`` while the core is in reset, and
 so is one that is waiting when the core reset asserts. A replica write to a

@@ -23,8 +23,10 @@ start-rtl:
 	  cp -r rtl $(START_RTL); \
 	  patch -p1 -d $(START_DIR) --batch --reverse --fuzz=0 --no-backup-if-mismatch -r - < $(FUNCTION_PATCH) \
 	    || { echo "start-rtl: $(FUNCTION_PATCH) does not come out of rtl/"; rm -rf $(START_RTL); exit 1; }; \
-	  $(PYTHON) -c "import json, sys; d = json.load(open('design.json')); \
-	    d['files'] = ['$(START_RTL)/' + f.split('/')[-1] for f in d['files']]; json.dump(d, open(sys.argv[1], 'w'), indent=2)" \
+	  find $(START_RTL) -type f -empty -delete; \
+	  $(PYTHON) -c "import json, os, sys; d = json.load(open('design.json')); \
+	    d['files'] = [f for f in ['$(START_RTL)/' + f.split('/')[-1] for f in d['files']] if os.path.exists(f)]; \
+	    json.dump(d, open(sys.argv[1], 'w'), indent=2)" \
 	    $(START_DIR)/design.json; \
 	  echo $$sum > $(START_DIR)/rtl.sum; \
 	fi
@@ -42,8 +44,9 @@ start-derot-rtl: start-rtl
 	    patch -p1 -d $(START_DIR)/derot --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
 	      || { echo "start-derot-rtl: $$patch does not apply"; rm -rf $(START_DIR)/derot/rtl; exit 1; }; \
 	  done; \
-	  $(PYTHON) -c "import json, sys; d = json.load(open('designs/ketch_tsd_derot.json')); \
-	    d['files'] = ['$(START_DIR)/derot/rtl/' + f.split('/')[-1] for f in d['files']]; json.dump(d, open(sys.argv[1], 'w'), indent=2)" \
+	  $(PYTHON) -c "import json, os, sys; d = json.load(open('designs/ketch_tsd_derot.json')); \
+	    d['files'] = [f for f in ['$(START_DIR)/derot/rtl/' + f.split('/')[-1] for f in d['files']] if os.path.exists(f)]; \
+	    json.dump(d, open(sys.argv[1], 'w'), indent=2)" \
 	    $(START_DIR)/derot/design.json; \
 	  echo $$sum > $(START_DIR)/derot/rtl.sum; \
 	fi

@@ -1,5 +1,5 @@
-# Times the two path delays that the minimum reset length leaves room for (specification, section Resets) on the
-# final layout, with the sign-off's extraction. PROBE_SPEF names the SPEF of the corner in CORNER.
+# Times the two reset pin paths that the minimum reset length and the reset order rest on (specification, section
+# Resets) on the final layout, with the sign-off's extraction. PROBE_SPEF names the SPEF of the corner in CORNER.
 source flow/setup.tcl
 load_stage 8_final
 set ::clock_tree_built 1
@@ -32,7 +32,7 @@ proc register_pin {net pin_name} {
 }
 
 # PATH REPORT
-# Both paths start at time zero: presetn has no input delay, and the crossing's max delay ignores clock latency.
+# Both paths start at time zero: the reset ports have no input delay.
 proc report_path {label args} {
   set ends [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 {*}$args]
   if {[llength $ends] == 0} {
@@ -46,18 +46,11 @@ proc report_path {label args} {
     $::env(CORNER)"
 }
 
-# RESET STATE TO REQUEST TAKE
-# The reset state leaves the synchronizer through the asynchronous clear of its second flop. The timer leaves
-# clear arcs out of paths by default, and the path must pass the clear pin and then the output of that flop.
-set sta_preset_clear_arcs_enabled 1
-set clear [register_pin u_apb_reset_clk_sync.stage2 RESET_B]
-set synchronizer_output [register_pin u_apb_reset_clk_sync.stage2 Q]
-set valid_input [register_pin u_ctrl.u_request_cdc.valid D]
-set take_enable [probe_pin u_ctrl.u_request_cdc.u_take_gate.u_cell/GATE]
-report_path "presetn to request take" -from [get_ports presetn] -through $clear -through $synchronizer_output \
-  -to [list $valid_input $take_enable]
-
-# ACKNOWLEDGE TO PCLK SYNCHRONIZER
-set acknowledge_clock [register_pin u_ctrl.u_request_cdc.acknowledge CLK]
-set synchronizer_input [register_pin u_ctrl.u_request_cdc.u_acknowledge_sync.stage1 D]
-report_path "acknowledge to pclk synchronizer" -from $acknowledge_clock -to $synchronizer_input
+# RESET PINS TO THE OTHER DOMAIN'S SYNCHRONIZER
+# The minimum reset length rests on presetn reaching the core's view of the APB reset, and the order of a core
+# reset on rst_n reaching the APB domain's view of it. Both are port-to-register paths under the reset ports'
+# maximum delay.
+set apb_view_input [register_pin u_apb_reset_clk_sync.stage1 D]
+report_path "presetn to the core's synchronizer" -from [get_ports presetn] -to $apb_view_input
+set core_view_input [register_pin u_core_reset_pclk_sync.stage1 D]
+report_path "rst_n to the APB domain's synchronizer" -from [get_ports rst_n] -to $core_view_input

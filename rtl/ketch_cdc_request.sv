@@ -89,7 +89,9 @@ module ketch_cdc_request #(
         valid <= 1'b0;
       end
 
-      if (answer) begin
+      // An answer after the request has fallen or the source has entered reset raises no acknowledge, which a new
+      // request after the reset could take as its own.
+      if (answer & request_sync & ~block) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;

@@ -9,6 +9,7 @@ module ketch_ctrl #(
   input  logic                  presetn,
   input  logic                  core_reset_pclk_n,   // core reset state in the pclk domain
   input  logic                  apb_reset_clk_n,     // APB reset state in the clk domain
+  input  logic                  crossing_rst_n,      // core reset of the count and event sources
   // REGISTER PORT
   input  logic [11:2]           apb_paddr,       // bits [1:0] are ignored
   input  logic                  apb_psel,
@@ -165,7 +166,7 @@ module ketch_ctrl #(
     .WIDTH (16)
   ) u_window_count (
     .source_clk        (clk),
-    .source_rst_n      (rst_n),
+    .source_rst_n      (crossing_rst_n),
     .increment         (window_done_core),
     .destination_clk   (pclk),
     .destination_rst_n (presetn),
@@ -176,7 +177,7 @@ module ketch_ctrl #(
     .WIDTH (16)
   ) u_drop_count (
     .source_clk        (clk),
-    .source_rst_n      (rst_n),
+    .source_rst_n      (crossing_rst_n),
     .increment         (window_dropped),
     .destination_clk   (pclk),
     .destination_rst_n (presetn),
@@ -187,7 +188,7 @@ module ketch_ctrl #(
     .WIDTH (16)
   ) u_period_count (
     .source_clk        (clk),
-    .source_rst_n      (rst_n),
+    .source_rst_n      (crossing_rst_n),
     .increment         (period_done_core),
     .destination_clk   (pclk),
     .destination_rst_n (presetn),
@@ -196,7 +197,7 @@ module ketch_ctrl #(
 
   ketch_cdc_event u_window_done_event (
     .source_clk        (clk),
-    .source_rst_n      (rst_n),
+    .source_rst_n      (crossing_rst_n),
     .pulse             (window_done_core),
     .destination_clk   (pclk),
     .destination_rst_n (presetn),
@@ -206,7 +207,7 @@ module ketch_ctrl #(
 
   ketch_cdc_event u_period_done_event (
     .source_clk        (clk),
-    .source_rst_n      (rst_n),
+    .source_rst_n      (crossing_rst_n),
     .pulse             (period_done_core),
     .destination_clk   (pclk),
     .destination_rst_n (presetn),

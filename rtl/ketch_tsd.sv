@@ -44,6 +44,7 @@ module ketch_tsd #(
   logic apb_rst_n;
   logic core_reset_pclk_n;
   logic apb_reset_clk_n;
+  logic crossing_rst_n;
   logic test_enable;
 
   // The core reset asserts and releases at clk edges, so the SRAM pins change only at clock edges.
@@ -63,19 +64,35 @@ module ketch_tsd #(
     .rst_sync_n (apb_rst_n)
   );
 
-  // Each domain sees the other's reset from the moment the reset pin falls, before any register behind it changes.
-  ketch_reset_sync u_core_reset_pclk_sync (
+  // Each domain takes the other's reset state at its own clock edges, on assertion as well as release, since the
+  // state decides what crossing registers load.
+  ketch_reset_sync #(
+    .SYNCHRONOUS_ASSERT (1'b1)
+  ) u_core_reset_pclk_sync (
     .clk        (pclk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_reset_pclk_n)
   );
 
-  ketch_reset_sync u_apb_reset_clk_sync (
+  ketch_reset_sync #(
+    .SYNCHRONOUS_ASSERT (1'b1)
+  ) u_apb_reset_clk_sync (
     .clk        (clk),
     .rst_n      (presetn),
     .test_mode  (test_mode),
     .rst_sync_n (apb_reset_clk_n)
+  );
+
+  // The counts and event toggles that cross to the APB domain enter reset two clk edges after the rest of the
+  // core, so that the APB domain samples the reset pin no later than their first change.
+  ketch_reset_delay #(
+    .DELAY (2)
+  ) u_crossing_reset (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_delayed_n (crossing_rst_n)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -297,6 +314,7 @@ module ketch_tsd #(
     .presetn           (apb_rst_n),
     .core_reset_pclk_n (core_reset_pclk_n),
     .apb_reset_clk_n   (apb_reset_clk_n),
+    .crossing_rst_n    (crossing_rst_n),
     .apb_paddr         (apb_paddr[11:2]),
     .apb_psel          (apb_psel),
     .apb_pwrite        (apb_pwrite),

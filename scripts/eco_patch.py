@@ -164,9 +164,10 @@ def main():
     changed = sorted(changed)
     added_registers = sorted(set(new_registers) - set(start_registers))
     removed_registers = sorted(set(start_registers) - set(new_registers))
+    # A changed clear or set pin is connected to its new net like a data pin.
     for endpoint in changed:
-        if endpoint.startswith("port:") or endpoint.split("/")[-1] in ("RESET_B", "SET_B"):
-            raise SystemExit("eco_patch: changed endpoint %s is not a data pin; the patch does not handle it" % endpoint)
+        if endpoint.startswith("port:"):
+            raise SystemExit("eco_patch: changed endpoint %s is an output port; the patch does not handle it" % endpoint)
 
     # NETS THE LAYOUT ALREADY HAS
     # Every net of the layout that is driven by a cell, indexed by its values. A net driven by a buffer or delay

@@ -38,10 +38,32 @@ diff -ruN a/rtl/ketch_apb_regs.sv b/rtl/ketch_apb_regs.sv
    always_ff @(posedge pclk or negedge presetn) begin
      if (!presetn) begin
        events <= '0;
+diff -ruN a/rtl/ketch_cdc_request.sv b/rtl/ketch_cdc_request.sv
+--- a/rtl/ketch_cdc_request.sv
++++ b/rtl/ketch_cdc_request.sv
+@@ -89,7 +89,9 @@
+         valid <= 1'b0;
+       end
+ 
+-      if (answer) begin
++      // An answer after the request has fallen or the source has entered reset raises no acknowledge, which a new
++      // request after the reset could take as its own.
++      if (answer & request_sync & ~block) begin
+         acknowledge <= 1'b1;
+       end else if (!request_sync) begin
+         acknowledge <= 1'b0;
 diff -ruN a/rtl/ketch_ctrl.sv b/rtl/ketch_ctrl.sv
 --- a/rtl/ketch_ctrl.sv
 +++ b/rtl/ketch_ctrl.sv
-@@ -70,7 +70,6 @@
+@@ -9,6 +9,7 @@
+   input  logic                  presetn,
+   input  logic                  core_reset_pclk_n,   // core reset state in the pclk domain
+   input  logic                  apb_reset_clk_n,     // APB reset state in the clk domain
++  input  logic                  crossing_rst_n,      // core reset of the count and event sources
+   // REGISTER PORT
+   input  logic [11:2]           apb_paddr,       // bits [1:0] are ignored
+   input  logic                  apb_psel,
+@@ -70,7 +71,6 @@
    logic        window_done_core;
    logic        period_done_core;
    logic        window_done_apb;
@@ -49,7 +71,7 @@ diff -ruN a/rtl/ketch_ctrl.sv b/rtl/ketch_ctrl.sv
    logic        period_done_apb;
    logic        event_mute;
    logic        request_start;
-@@ -111,7 +110,6 @@
+@@ -111,7 +111,6 @@
      .drop_count       (drop_count),
      .period_count     (period_count),
      .period_done      (period_done_apb),
@@ -57,7 +79,43 @@ diff -ruN a/rtl/ketch_ctrl.sv b/rtl/ketch_ctrl.sv
      .window_done      (window_done_apb),
      .event_mute       (event_mute),
      .request_start    (request_start),
-@@ -206,16 +204,6 @@
+@@ -167,7 +166,7 @@
+     .WIDTH (16)
+   ) u_window_count (
+     .source_clk        (clk),
+-    .source_rst_n      (rst_n),
++    .source_rst_n      (crossing_rst_n),
+     .increment         (window_done_core),
+     .destination_clk   (pclk),
+     .destination_rst_n (presetn),
+@@ -178,7 +177,7 @@
+     .WIDTH (16)
+   ) u_drop_count (
+     .source_clk        (clk),
+-    .source_rst_n      (rst_n),
++    .source_rst_n      (crossing_rst_n),
+     .increment         (window_dropped),
+     .destination_clk   (pclk),
+     .destination_rst_n (presetn),
+@@ -189,7 +188,7 @@
+     .WIDTH (16)
+   ) u_period_count (
+     .source_clk        (clk),
+-    .source_rst_n      (rst_n),
++    .source_rst_n      (crossing_rst_n),
+     .increment         (period_done_core),
+     .destination_clk   (pclk),
+     .destination_rst_n (presetn),
+@@ -198,7 +197,7 @@
+ 
+   ketch_cdc_event u_window_done_event (
+     .source_clk        (clk),
+-    .source_rst_n      (rst_n),
++    .source_rst_n      (crossing_rst_n),
+     .pulse             (window_done_core),
+     .destination_clk   (pclk),
+     .destination_rst_n (presetn),
+@@ -206,19 +205,9 @@
      .event_pulse       (window_done_apb)
    );
  
@@ -73,7 +131,11 @@ diff -ruN a/rtl/ketch_ctrl.sv b/rtl/ketch_ctrl.sv
 -
    ketch_cdc_event u_period_done_event (
      .source_clk        (clk),
-     .source_rst_n      (rst_n),
+-    .source_rst_n      (rst_n),
++    .source_rst_n      (crossing_rst_n),
+     .pulse             (period_done_core),
+     .destination_clk   (pclk),
+     .destination_rst_n (presetn),
 diff -ruN a/rtl/ketch_ctrl_sequencer.sv b/rtl/ketch_ctrl_sequencer.sv
 --- a/rtl/ketch_ctrl_sequencer.sv
 +++ b/rtl/ketch_ctrl_sequencer.sv
@@ -139,3 +201,86 @@ diff -ruN a/rtl/ketch_ctrl_sequencer.sv b/rtl/ketch_ctrl_sequencer.sv
                if (period_start) begin
                  period_active    <= 1'b1;
                  period_first     <= 1'b1;
+diff -ruN a/rtl/ketch_reset_delay.sv b/rtl/ketch_reset_delay.sv
+--- a/rtl/ketch_reset_delay.sv
++++ b/rtl/ketch_reset_delay.sv
+@@ -0,0 +1,19 @@
++// Synchronized reset repeated a fixed number of clock edges later, on assertion and release.
++module ketch_reset_delay #(
++  parameter int DELAY = 2
++) (
++  input  logic clk,
++  input  logic rst_n,          // already synchronized to clk
++  input  logic test_mode,      // bypass for scan
++  output logic rst_delayed_n
++);
++
++  logic [DELAY-1:0] stage;
++
++  always_ff @(posedge clk) begin
++    stage <= {stage[DELAY-2:0], rst_n};
++  end
++
++  assign rst_delayed_n = test_mode ? rst_n : stage[DELAY-1];
++
++endmodule
+diff -ruN a/rtl/ketch_tsd.sv b/rtl/ketch_tsd.sv
+--- a/rtl/ketch_tsd.sv
++++ b/rtl/ketch_tsd.sv
+@@ -44,6 +44,7 @@
+   logic apb_rst_n;
+   logic core_reset_pclk_n;
+   logic apb_reset_clk_n;
++  logic crossing_rst_n;
+   logic test_enable;
+ 
+   // The core reset asserts and releases at clk edges, so the SRAM pins change only at clock edges.
+@@ -63,21 +64,37 @@
+     .rst_sync_n (apb_rst_n)
+   );
+ 
+-  // Each domain sees the other's reset from the moment the reset pin falls, before any register behind it changes.
+-  ketch_reset_sync u_core_reset_pclk_sync (
++  // Each domain takes the other's reset state at its own clock edges, on assertion as well as release, since the
++  // state decides what crossing registers load.
++  ketch_reset_sync #(
++    .SYNCHRONOUS_ASSERT (1'b1)
++  ) u_core_reset_pclk_sync (
+     .clk        (pclk),
+     .rst_n      (rst_n),
+     .test_mode  (test_mode),
+     .rst_sync_n (core_reset_pclk_n)
+   );
+ 
+-  ketch_reset_sync u_apb_reset_clk_sync (
++  ketch_reset_sync #(
++    .SYNCHRONOUS_ASSERT (1'b1)
++  ) u_apb_reset_clk_sync (
+     .clk        (clk),
+     .rst_n      (presetn),
+     .test_mode  (test_mode),
+     .rst_sync_n (apb_reset_clk_n)
+   );
+ 
++  // The counts and event toggles that cross to the APB domain enter reset two clk edges after the rest of the
++  // core, so that the APB domain samples the reset pin no later than their first change.
++  ketch_reset_delay #(
++    .DELAY (2)
++  ) u_crossing_reset (
++    .clk           (clk),
++    .rst_n         (core_rst_n),
++    .test_mode     (test_mode),
++    .rst_delayed_n (crossing_rst_n)
++  );
++
+   assign test_enable = scan_en | test_mode;
+ 
+   // SCAN
+@@ -297,6 +314,7 @@
+     .presetn           (apb_rst_n),
+     .core_reset_pclk_n (core_reset_pclk_n),
+     .apb_reset_clk_n   (apb_reset_clk_n),
++    .crossing_rst_n    (crossing_rst_n),
+     .apb_paddr         (apb_paddr[11:2]),
+     .apb_psel          (apb_psel),
+     .apb_pwrite        (apb_pwrite),
