@@ -203,8 +203,11 @@ Clocks
    ``clk``, "128 MHz (7.8125 ns), 14 times the 8 MHz channel's sample rate", 25 MHz, "core, sample and report streams"
    ``pclk``, 50 MHz (20 ns), 25 MHz, APB port
 
-``clk`` and ``pclk`` are asynchronous, and the block needs no phase or frequency relation between them. All
-crossings are inside the block. Both clocks must run while either reset is applied.
+``clk`` and ``pclk`` are asynchronous. ``pclk`` runs without a stop at 50 MHz, with a period of 20 ns to 23 ns.
+The upper end lets each event toggle from the core be sampled (31.25 ns between two events less the 7.8125 ns that
+the crossing constraints allow, against one ``pclk`` period and a setup time). The lower end is the one on which the
+release order of the resets and the 100 ns minimum reset length rest (Ketch-TSD specification, section
+Resets). All crossings are inside the block. Both clocks must run while either reset is applied.
 
 Resets
 ------

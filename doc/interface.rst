@@ -20,6 +20,7 @@ Ports
 
 All ports are synchronous to ``clk`` except the APB port and ``presetn``,
 which are synchronous to ``pclk``. The two clocks are asynchronous.
+``pclk`` runs without a stop at 50 MHz, with a period of 20 ns to 23 ns.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +247,9 @@ processing of the window ends at once.
 
    for every n, where ``C_i`` is the correlation (I and Q separately) of
    tap i at its delay ``d_i``, and ``s_i[n]`` is +1 or -1 as chip
-   ``c_t*[(n - d_i) mod 2048]``. S fits 30 bits signed. Then stage s + 1
-   begins.
+   ``c_t*[(n - d_i) mod 2048]``. S is kept in 30 bits signed. It is exact
+   except for +2^29 (eight taps of the wrapped -2^26 against chips of -1),
+   which wraps to -2^29. Then stage s + 1 begins.
 
 A window with k transmitters in R takes at most k stages, k(k + 1)/2 passes
 and k - 1 cancellations (136 passes and 15 cancellations for 16).
@@ -430,11 +432,12 @@ Settings registers
 ``CTRL``, ``ACTIVE``, ``PERIOD``, ``SHIFT``, ``THRESHOLD`` and the ``FREQ``
 registers are held in the APB domain and read back at once. After each
 write to one of them, and after either reset ends, the whole set is sent to
-the core domain. ``STATUS.SETTINGS_PENDING`` is 1 from such a write until
-the core holds the values written. ``CTRL.ENABLE`` takes effect in the core
+the core domain. ``STATUS.SETTINGS_PENDING`` is 1 from such a write, or from
+either reset, until the core holds the values sent. ``CTRL.ENABLE`` takes effect in the core
 as soon as it arrives (for windows that start after that), the others at
 the next period start. After its own reset the core accepts no window until
-it has received the settings once.
+it has received the settings once. The core accepts windows that start
+120 ns or more after ``rst_n`` rises.
 
 Status, counts and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +547,8 @@ that drive the SRAM macros then change only at clock edges, and a reset
 never disturbs a memory access in mid-cycle. Each domain sees the other's
 reset two or three cycles of its own clock after the other reset input
 falls (``STATUS.CORE_RESET`` in the APB domain). Each domain leaves reset two
-cycles of its own clock after its reset input rises.
+cycles of its own clock after its reset input rises, and ``s_axis_tready``
+rises at the third ``clk`` edge after ``rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while the core domain is in
@@ -578,7 +582,8 @@ APB reset alone (``presetn``):
   ``ENABLE`` = 0) are sent to the core again.
 - The core domain keeps running: the window being processed is finished, the
   counts keep their values and read normally afterwards, and events that
-  occur during the APB reset are not recorded.
+  occur during the APB reset, or before the fifth ``pclk`` edge after
+  ``presetn`` rises, may not be recorded.
 - A replica write that had already crossed to the core may or may not take
   place; no other word changes.
 

@@ -612,7 +612,16 @@ does not treat the core as running before it is, with a margin of about
 After either reset ends, the APB domain sends the whole settings bundle to the
 core again, and the core accepts no window until it has received it. Without
 this a core reset alone would leave the core on its reset values while the
-registers read back the programmed ones.
+registers read back the programmed ones. The APB domain's view of the core
+reset releases at most 7.8125 + 2 x 23 = 53.8 ns after ``rst_n`` rises. The
+settings are loaded and the request raised at the next ``pclk`` edge, 76.8 ns
+after the rise. The request reaches the core's synchronizer within 7.8125 ns,
+is sampled at the next ``clk`` edge or the one after, shows at the
+synchronizer's output one edge later and is taken at the next edge, at most
+76.8 + 7.8125 + 4 x 7.8125 = 115.6 ns after the rise. A window whose first
+beat arrives at or after that edge is accepted, because the beat is
+registered before the capture unit tests ``CTRL.ENABLE``. The interface
+rounds this to 120 ns.
 
 The minimum reset length of 100 ns (five ``pclk`` cycles, given in the
 Ketch-TSD interface, section Resets) must cover the two-edge synchronizers in
@@ -707,7 +716,10 @@ A toggle carries every event if each of its levels lasts longer than one
 ``pclk`` period plus the setup time of the synchronizer's first flop. Even if
 one edge of the toggle reached the synchronizer after the full 7.8125 ns that
 the crossing constraints allow and the next edge with no delay, a level would
-last 31.25 - 7.8125 = 23.4 ns, against 20 ns and a setup time well below 1 ns.
+last 31.25 - 7.8125 = 23.4 ns. This holds for a ``pclk`` period of up to 23 ns
+with a setup time well below 0.4 ns, and gives the upper end of the period
+range in the Ketch-TSD interface, section Ports. The lower end, 20 ns, is the
+one that the reset release order and the minimum reset length (see Resets) assume.
 
 A window start that finds both halves busy is a drop, and this can happen on
 every beat, so up to three drops can fall between two ``pclk`` edges. Two of
