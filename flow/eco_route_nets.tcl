@@ -346,7 +346,7 @@ while 1 {
     foreach name $held_nets {
       dict set blocking $name 1
     }
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $record -> x1 y1 x2 y2]} {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $record -> x1 y1 x2 y2]} {
       error "eco_route: a violation without a box: $record"
     }
     lappend fault_boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
