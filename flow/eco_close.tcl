@@ -92,6 +92,31 @@ proc read_session_parasitics {} {
   read_spef $merged
 }
 
+# A net of release 1.0 that new wires beside it pushed over a slew, capacitance or fanout limit may be buffered,
+# although the patch did not touch it. Its driver keeps its size and place.
+proc release_limit_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set released {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    set db_net [[block] findNet [get_full_name $net]]
+    if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
+      $db_net setDoNotTouch 0
+      lappend released [$db_net getName]
+    }
+  }
+  return $released
+}
+
 # The margins cover only the flow's extraction of the nets that these rounds route again.
 set repair_setup [expr {$mode eq "func" && $corner eq "slow"}]
 set close_setup_margin 0.1
@@ -137,6 +162,10 @@ while {$items ne {} && $round < 3} {
   }
 
   global_route -start_incremental
+  set limit_nets [release_limit_nets]
+  if {$limit_nets ne {}} {
+    puts "eco_close: $session nets of release 1.0 over a limit, open to buffering: $limit_nets"
+  }
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   if {$repair_setup} {
     repair_timing -setup -setup_margin $close_setup_margin

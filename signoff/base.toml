@@ -13,6 +13,7 @@ keep = ["placement", "pins", "pin_order", "outline"]
 reason = "the patch removes only the start cells that it leaves driving nothing, and moves none"
 # Start cells that the ECO removed, written by make frozen-except from its change list.
 except = [
+  "fanout30674",
   "rebuffer12078",
   "rebuffer12079",
   "rebuffer12530",
@@ -23,6 +24,12 @@ except = [
   "rebuffer12655",
   "rebuffer12897",
   "rebuffer12898",
+  "rebuffer16471",
+  "rebuffer16563",
+  "rebuffer16612",
+  "rebuffer16664",
+  "rebuffer16668",
+  "rebuffer16680",
   "rebuffer19200",
   "rebuffer26548",
   "rebuffer35009",
@@ -124,6 +131,7 @@ except = [
   "u_ctrl._05508_",
   "u_ctrl._05509_",
   "u_ctrl._05510_",
+  "u_ctrl._06095_",
   "u_ctrl._06153_",
   "u_ctrl._06155_",
   "u_ctrl._06156_",

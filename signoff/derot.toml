@@ -44,13 +44,25 @@ except = [
   "hold36221",
   "hold36222",
   "hold36241",
+  "load_slew23994",
+  "load_slew24123",
   "rebuffer12279",
   "rebuffer12776",
   "rebuffer13115",
   "rebuffer13116",
+  "rebuffer16287",
+  "rebuffer16333",
+  "rebuffer16375",
+  "rebuffer16387",
+  "rebuffer16416",
+  "rebuffer16423",
+  "rebuffer16432",
+  "rebuffer16437",
+  "rebuffer18263",
   "rebuffer19552",
   "rebuffer25021",
-  "u_ctrl._05284_",
+  "rebuffer9837",
+  "u_ctrl._05282_",
   "u_ctrl._05388_",
   "u_ctrl._05391_",
   "u_ctrl._05392_",
@@ -62,7 +74,6 @@ except = [
   "u_ctrl._05587_",
   "u_ctrl._05589_",
   "u_ctrl._06045_",
-  "u_ctrl._06224_",
   "u_ctrl._06367_",
   "u_ctrl._06368_",
   "u_ctrl._06369_",
@@ -79,6 +90,8 @@ except = [
   "u_ctrl._06393_",
   "u_ctrl._06394_",
   "u_ctrl._06425_",
+  "u_ctrl._07244_",
+  "u_ctrl._07248_",
   "u_ctrl._07250_",
   "u_ctrl._07253_",
   "u_ctrl._07258_",
@@ -99,6 +112,7 @@ except = [
   "u_ctrl._07553_",
   "u_ctrl._07585_",
   "u_ctrl._07586_",
+  "u_ctrl._07587_",
   "u_ctrl._08306_",
   "u_ctrl._08307_",
   "u_ctrl._08310_",
@@ -109,7 +123,6 @@ except = [
   "u_ctrl._08315_",
   "u_ctrl._08316_",
   "u_ctrl._08317_",
-  "u_ctrl._08318_",
   "u_ctrl._08319_",
   "u_ctrl._08320_",
   "u_ctrl._08321_",
@@ -117,17 +130,13 @@ except = [
   "u_ctrl._08323_",
   "u_ctrl._08324_",
   "u_ctrl._08325_",
-  "u_ctrl._08326_",
   "u_ctrl._08327_",
   "u_ctrl._08328_",
-  "u_ctrl._08329_",
   "u_ctrl._08330_",
   "u_ctrl._08331_",
   "u_ctrl._08332_",
-  "u_ctrl._08333_",
   "u_ctrl._08334_",
   "u_ctrl._08335_",
-  "u_ctrl._08336_",
   "u_ctrl._08337_",
   "u_ctrl._08338_",
   "u_ctrl._08339_",
@@ -135,14 +144,11 @@ except = [
   "u_ctrl._08341_",
   "u_ctrl._08342_",
   "u_ctrl._08343_",
-  "u_ctrl._08344_",
   "u_ctrl._08345_",
   "u_ctrl._08346_",
   "u_ctrl._08347_",
   "u_ctrl._08348_",
-  "u_ctrl._08349_",
   "u_ctrl._08350_",
-  "u_ctrl._08351_",
   "u_ctrl._08352_",
   "u_ctrl._08353_",
   "u_ctrl._09340_",

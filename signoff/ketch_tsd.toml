@@ -62,11 +62,15 @@ from = ["u_ctrl.u_request_cdc.response"]
 to = ["u_ctrl.u_apb.acc_addr", "u_ctrl.u_apb.apb_prdata", "u_ctrl.u_apb.apb_pslverr", "u_ctrl.u_apb.replica_addr", "u_ctrl.u_apb.replica_high"]
 reason = "the response is held from the acknowledge until the request falls, and the APB side takes it on the synchronized acknowledge"
 
+# The other domain's synchronizer has no asynchronous clear, so that each domain uses the other's reset state
+# only at its own clock edges. Any other register that a reset pin reaches is an unlisted crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_pclk_sync.stage1", "u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2",
+      "u_apb_reset_clk_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each released through its own synchronizer"
+reason = "asynchronous reset inputs, each into its own domain's reset synchronizer and into a synchronizer of the other domain that samples it at that domain's clock edges"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The stitched chains are idle in functional mode; their ports keep a fifth of the core period outside the block.
