@@ -2,7 +2,8 @@ Ketch-TSD release 1.1 ECO note
 ==============================
 
 Release 1.1 fixes two functional faults of release 1.0 that the design review
-of release 1.0 found (findings R1 and R2). We put the fix into both signed-off
+of release 1.0 found (findings R1 and R2), and the way each clock domain takes
+the other's reset state. We put the fix into both signed-off
 layouts of release 1.0 as a functional ECO on their routed databases. Every
 cell of release 1.0 keeps its place, and the outline, pins and macros stay as
 they are. This note tells chip integration what changed and which views
@@ -20,6 +21,17 @@ Function
   ends, and the window waiting at that moment is discarded. Release 1.0 went on
   with the old period in that case.
 
+- A reset of one domain alone can no longer make the other domain load part
+  of a memory request or of the settings set. Each domain now takes the
+  other's reset state at its own clock edges, two or three cycles after the
+  pin falls. ``STATUS.CORE_RESET`` therefore rises two or three ``pclk``
+  cycles after ``rst_n`` falls instead of at once, and an access that is
+  waiting for the core completes with ``apb_pslverr`` at that point. The
+  core's counts and event toggles enter reset two ``clk`` cycles after the
+  rest of the core, so that the APB domain still masks them first, and an
+  access that an APB reset abandoned leaves no acknowledge behind. The
+  minimum reset length stays 100 ns.
+
 Nothing else changes at the ports or in the registers, and both revisions
 change in the same way. The Ketch-TSD interface gives the behaviour, and the
 Ketch-TSD design review the failing cases and the runs that cover them. The
@@ -31,57 +43,64 @@ What changed in the layout
 --------------------------
 
 The patch comes from synthesizing the fixed RTL and comparing it with the
-start layout's netlist by function. Sixty register and clock-gate inputs of
-the control unit changed (the sequencer's state, period, window and
-active-set registers, the settings gate and the event register), 18 registers
-are new and four are gone. Their new fan-in logic went into the routed
-database beside the logic it serves, reusing the nets whose function the
-layout already had, and the cells that the patch left driving nothing were
+start layout's netlist by function. 165 register, clock-gate and clear
+inputs changed: the sequencer's state, period, window and active-set
+registers, the settings gate and the event register, the clear pins of the
+counts' and event toggles' registers, and the four flops through which each
+domain sees the other's reset, which lost their asynchronous clear. Twenty
+registers are new and four are gone. Their new fan-in logic went into the
+routed database beside the logic it serves, reusing the nets whose function
+the layout already had, and the cells that the patch left driving nothing were
 removed. Timing rounds on the sign-off's parasitics of release 1.0, then
 closing rounds on the sign-off's extraction of the ECO'd layout, added buffers
 where the new paths needed them.
 
-.. csv-table:: Change against release 1.0 (change lists of make signoff on a clean clone of commit 9e5576a)
+.. csv-table:: Change against release 1.0 (change lists and frozen check of the working build at commit bf9413b)
    :header: "", "Revision A (base)", "Revision B (derot)"
    :widths: 40 30 30
 
-   "Cells added by the patch", "271", "317"
-   "Cells added by timing and closing repair", "94", "1"
-   "Start cells removed", "190", "232"
+   "Cells added by the patch", "350", "361"
+   "Cells added by timing and closing repair", "164", "45"
+   "Start cells removed", "198", "238"
    "Start cells moved or resized", "0", "0"
-   "Nets that the ECO routed", "586", "568"
-   "Other nets whose wires the router moved", "1,026", "102"
-   "Nets that differ from release 1.0", "1,607", "670"
-   "New registers (scan flops)", "18", "18"
-   "New clock leaf buffers", "6", "7"
+   "Nets that the patch routed", "590", "630"
+   "Nets that differ from release 1.0 (frozen check)", "2,172", "1,111"
+   "New registers (scan flops)", "20", "20"
+   "New clock leaf buffers", "7", "7"
 
-- The new registers are ``u_ctrl.u_apb.drop_count_seen[15:0]`` on ``pclk``
-  and ``u_ctrl.u_sequencer.abandon`` and ``discard_waiting`` on ``clk``. The
-  removed ones are the four flops of ``u_ctrl.u_window_dropped_event``.
-- The new cells sit in the control zone at the east edge, between about
-  (2250, 1130) and (2800, 1750) um. Repair buffers sit along the long nets of
-  the patched sequencer, north of the accumulator banks beside the control
-  zone, and a few on long reset and scan-enable nets elsewhere. ``runs/eco_base.png`` and ``runs/eco_derot.png``
+- The new registers are ``u_ctrl.u_apb.drop_count_seen[15:0]`` on ``pclk``,
+  and ``u_ctrl.u_sequencer.abandon``, ``discard_waiting`` and the two flops
+  of ``u_crossing_reset`` on ``clk``. The removed ones are the four flops of
+  ``u_ctrl.u_window_dropped_event``.
+- Most new cells sit in the control zone at the east edge (326 of the base
+  block's 350 patch cells lie east of x = 2200 um). The two flops of
+  ``u_crossing_reset`` sit beside the core's reset synchronizer, near
+  (1680, 980) um in revision A, and buffers of the delayed reset run from
+  there along x = 1450 to 1700 um to the counts' registers. Repair buffers sit
+  along the long nets of the patched sequencer, north of the accumulator banks
+  beside the control zone. ``runs/eco_base.png`` and ``runs/eco_derot.png``
   show each one, and the change lists (``7_function_change.rpt`` in each
   revision's build folder) give every added and removed cell with its place.
 - The ECO routes its own nets with every other wire of release 1.0 held in
   place. Where a new cell sits on another net's Metal1 or Metal2, or the new
-  nets cannot get past, the router may move part of that net too. In revision
-  B it did so for 102 nets. In the base block the patch's 271 cells and the
-  repair's 94 went into the crowded control zone, the held route could not
-  close there, and the router moved other wires as it must. Every net whose wiring differs from
-  release 1.0's is in the change lists (``7_close_rerouted.txt``), and the nets
-  that are not keep release 1.0's wires exactly. The sign-off's frozen check
-  also counts the nets that went with the removed cells (901 nets in revision
-  B).
+  nets cannot get past, the router may move part of that net too. In the base
+  block the patch's cells and the repair's went into the crowded control zone,
+  the held route could not close there, and the router moved other wires as
+  it must; in revision B fewer. One release 1.0 net of the base block
+  (``net9452``) went over its buffer's capacitance limit because new wires run
+  beside it, and the closing rounds buffered it. Every net whose wiring differs
+  from release 1.0's is in the change lists (``7_close_rerouted.txt``), and the
+  nets that are not keep release 1.0's wires exactly.
 - The new registers hang on leaf buffers of their own on the branch of the
   clock tree that clocks their neighbours, at most eight to a leaf.
 - Each new register is stitched into the scan chain of a neighbour of the same
   clock and clock gate, right after it, and the chains close over the removed
   ones. Chain 31 (``pclk``) grows by 13 flops in both revisions, to 523 in
-  revision A and 1,291 in revision B, so loading a pattern takes 13 shift
-  cycles more. Two core chains gain two flops and one loses one (chains 30 and
-  7 in revision A, 4 and 7 in revision B). The integration notes give every
+  revision A and 1,291 in revision B. In revision A chains 2, 3 and 30 gain
+  one, two and one flops and chain 7 loses one; in revision B chains 3 and 4
+  gain one and three and chain 7 loses one. Loading a pattern takes 1,291
+  shift cycles in revision B (13 more) and 622 in revision A (one more, for
+  its longest chains are core chains). The integration notes give every
   length.
 
 What did not change

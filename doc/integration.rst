@@ -12,9 +12,11 @@ the sign-off's maximum and minimum RC). The figures below are those of release 1
 clean clone of commit ``5ce480c`` signed off both revisions in one call (record Release 1.0). They equal those of
 the earlier sign-off runs of the same two layouts (records Closure of both revisions and Sign-off of revision
 B), from which the Liberty figures below were read; the release run's Liberty views have the same checksums.
-The Ketch-TSD release notes list what release 1.0 holds and what is open. The scan chain lengths are release
-1.1's, whose ECO changes them (the Ketch-TSD release 1.1 ECO note); everything else here is release 1.0's until
-release 1.1 is released.
+The Ketch-TSD release notes list what release 1.0 holds and what is open. The size, power and static drop
+figures, the strap currents and the scan chain lengths are release 1.1's, from the sign-off of both revisions on
+the working build at commit ``bf9413b``, with power and drop at the slow corner (1.08 V, 125 C), where the
+specification holds every target. Release 1.1's ECO changes them (the Ketch-TSD release 1.1 ECO note);
+everything else here is release 1.0's until release 1.1 is released.
 
 Size and power
 --------------
@@ -23,20 +25,20 @@ Size and power
    :header: "Figure", "Revision A", "Revision B"
    :widths: 50 25 25
 
-   "Cells after synthesis", "90,904", "100,014"
-   "Cells in the final layout", "117,690", "125,867"
-   "Flops, all of them scan flops", "19,742", "21,612"
-   "Standard-cell area", "2.200 mm2", "2.386 mm2"
-   "Utilization of the final layout (cells over core less macros)", "64.46%", "69.92%"
-   "Power at the workload, typical corner", "93.37 mW", "98.43 mW"
+   "Cells after synthesis", "90,692", "100,104"
+   "Cells in the final layout", "118,006", "126,035"
+   "Flops, all of them scan flops", "19,758", "21,628"
+   "Standard-cell area", "2.204 mm2", "2.389 mm2"
+   "Utilization of the final layout (cells over core less macros)", "64.59%", "69.99%"
+   "Power at the workload, slow corner", "77.61 mW", "81.64 mW"
 
 The cells in the final layout are the sign-off's placed-cell count, which holds every standard cell except the
 fill cells, with the antenna diodes (8 in revision A, 1 in revision B). The utilization is that of
-``scripts/floorplan_report.py`` on the two final DEFs, which leaves the diodes out (117,682 and 125,866 cells).
-Revision A's ECO sessions at maximum and minimum RC added 2,919 cells to the 114,763 of the layout of the record
+``scripts/floorplan_report.py`` on the two final DEFs, which leaves the diodes out (117,998 and 126,034 cells).
+In release 1.0, revision A's ECO sessions at maximum and minimum RC added 2,919 cells to the 114,763 of the layout of the record
 Fourth full sign-off of the base block: make signoff in one call.
 
-Power is the sign-off's figure at 1.20 V and 25 C over the testbench's workload run (``case=workload`` for A,
+Power is the sign-off's figure at the slow corner (1.08 V, 125 C) over the testbench's workload run (``case=workload`` for A,
 ``case=workload_b`` for B). The activity comes from a simulation without cell delays, so glitch power is not in
 it.
 
@@ -261,8 +263,8 @@ capture is not checked.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and stays in one clock domain. Chains 0 to 30 hold the
 ``clk`` flops and chain 31 the ``pclk`` flops. Revision B's frequency registers and their crossing are on
 ``pclk``, so its chain 31 is the longest, and loading a pattern takes 1,291 shift cycles in revision B against
-623 in revision A (1,278 and 621 in release 1.0, before release 1.1's ECO added 13 flops to chain 31 and one
-to the core chains). The lengths below are those of the chain lists written at stitching and again after the
+622 in revision A (1,278 and 621 in release 1.0, before release 1.1's ECO added 13 flops to chain 31 and
+a few to the core chains). The lengths below are those of the chain lists written at stitching and again after the
 ECO from the routed netlist, which give each chain's
 first and last flop and come with the netlist. The scan shift simulation of each sign-off run traced the same
 lengths in the routed netlist and passed through all 32 chains.
@@ -273,9 +275,9 @@ lengths in the routed netlist and passed through all 32 chains.
 
    0, ``clk``, 620, 655
    1, ``clk``, 620, 656
-   2, ``clk``, 620, 656
-   3, ``clk``, 620, 656
-   4, ``clk``, 621, 658
+   2, ``clk``, 621, 656
+   3, ``clk``, 622, 657
+   4, ``clk``, 621, 659
    5, ``clk``, 620, 656
    6, ``clk``, 620, 656
    7, ``clk``, 620, 655
@@ -301,7 +303,7 @@ lengths in the routed netlist and passed through all 32 chains.
    27, ``clk``, 620, 656
    28, ``clk``, 621, 656
    29, ``clk``, 620, 656
-   30, ``clk``, 623, 656
+   30, ``clk``, 622, 656
    31, ``pclk``, 523, "1,291"
 
 Power
@@ -318,29 +320,30 @@ and they are the same in both revisions.
    ``VSS``, 56, 5.0 um, 50.4 um, "x = 40.1 to 2,812.1 um", "y = 3.15 to 1,894.41 um at most"
 
 Below the pins the block's own grid feeds the Metal1 rails from TopMetal1 through stacked vias, and every macro
-has Metal5 straps of its own tied to TopMetal1. The worst strap current is 5.1% (A) and 5.7% (B) of the kit's
-TopMetal1 DC limit, from the strap current check of each sign-off run.
+has Metal5 straps of its own tied to TopMetal1. The worst strap current is 4.7% (A) and 5.3% (B) of the kit's
+TopMetal1 DC limit, from the strap current check of each sign-off run at the slow corner.
 
 Drop budget
 ~~~~~~~~~~~
 
 The specification's limit of 3% static drop per rail (the Ketch-TSD block implementation specification, section
-Targets) applies to the block alone. The sign-off measured it with every one of the 57 ``VDD`` and 56 ``VSS`` pin
-shapes held at an ideal supply over its whole length, at 1.20 V and at the workload's power. Under that
-assumption the block's own drop is small:
+Targets) applies to the block alone, and holds at the slow corner. The sign-off measured it with every one of
+the 57 ``VDD`` and 56 ``VSS`` pin shapes held at an ideal supply over its whole length, at 1.08 V and 125 C and
+at the workload's power at that corner. Under that assumption the block's own drop is small:
 
 .. csv-table:: Static drop from the TopMetal1 pins
    :header: "Rail", "Revision A", "Revision B"
 
-   ``VDD``, 0.079% (0.94 mV), 0.057% (0.68 mV)
-   ``VSS``, 0.065% (0.78 mV), 0.138% (1.66 mV)
-   "Power, current per rail", "93.37 mW, 77.8 mA", "98.43 mW, 82.0 mA"
+   ``VDD``, 0.095% (1.02 mV), 0.061% (0.66 mV)
+   ``VSS``, 0.069% (0.75 mV), 0.142% (1.53 mV)
+   "Power, current per rail (slow corner)", "77.61 mW, 71.9 mA", "81.64 mW, 75.6 mA"
 
 The chip's own drop comes on top of the block's, because the drops of the two levels add. It holds the chip's
 grid down to the block's pins, its vias onto the straps, and the drop along each TopMetal1 strap between the
-chip's feed points, which the sign-off did not see. A strap carries about 1.4 mA on average and at most 3.8 mA
-(A) and 4.3 mA (B), from the strap current check. With that current spread evenly, an average strap fed only at
-its north and south ends drops about 1.4 mV (0.12%) at its middle and the busiest one about 4.3 mV (0.36%),
+chip's feed points, which the sign-off did not see. A strap carries about 1.3 mA on average and at most 3.5 mA
+(A) and 4.0 mA (B) at the slow corner, from the strap current check. With that current spread evenly, an average
+strap fed only at its north and south ends drops about 1.3 mV (0.12% of 1.08 V) at its middle and the busiest one
+about 4.0 mV (0.37%),
 while one fed every 200 um drops under 0.05 mV (estimates at 0.021 ohm per square). The chip must budget its
 own drop to the pins so that the sum stays inside what its cells allow, counting the block's share at its limit
 of 3% or at the measured 0.14%. The block's grid is sized for about 2%, which the placed design reached near

@@ -6,7 +6,10 @@ Release 1.1
 
 Release 1.1 fixes two functional faults of release 1.0, findings R1 and R2 of the Ketch-TSD design review:
 ``EVENTS.WINDOW_DROPPED`` was lost when drops came within one ``pclk`` period, and a fall of ``CTRL.ENABLE``
-that was undone before the window being processed ended did not abandon the period. The fix is in ``rtl/``,
+that was undone before the window being processed ended did not abandon the period. It also makes each clock
+domain take the other's reset state at its own clock edges: in release 1.0 an APB reset could make the core
+load half of a memory request or settings set, and a core reset could change the APB domain's transfer logic
+between ``pclk`` edges. The fix is in ``rtl/``,
 and it goes into each revision's signed-off release 1.0 layout as a functional ECO on the routed database,
 with every cell of release 1.0 kept in its place. The Ketch-TSD release 1.1 ECO note tells chip integration
 what changed and which views replace release 1.0's. The interface and specification also state the worst
@@ -22,19 +25,31 @@ Release 1.1 is not yet released. The ECO routes its own nets with every other wi
 can, and lists every net whose wiring changed, so the timing rounds time each net on parasitics of its own
 wires. Closing rounds then time every net on the sign-off's own extraction of the ECO'd layout, since the flow's
 extraction reads via-heavy nets fast (the platform's RC script gives each via a tenth of the technology LEF's
-resistance). ``make signoff SIGNOFF_FLAGS=--record`` in one call on a clean clone of commit ``9e5576a`` gave
-``SIGNOFF PASS ketch_tsd-base`` with every project check passing. Revision B's sign-off in that call had not
-ended at this commit; its final DEF is byte-identical to the layout that gave ``SIGNOFF PASS ketch_tsd-derot``
-on the working build. Its result, ``--release`` and ``make handoff`` follow. The record Release 1.1: functional ECO of release 1.0 holds the runs so far.
+resistance). On the working build at commit ``bf9413b`` both revisions gave ``SIGNOFF PASS`` with every project
+check passing. ``make signoff`` in one call on a clean clone, ``--release`` and ``make handoff`` follow. The
+records Release 1.1: functional ECO of release 1.0 and Release 1.1: reset state taken at clock edges hold the
+runs so far.
+
+.. csv-table:: Revisions of release 1.1 on the working build (commit bf9413b), power and drop at the slow corner
+   :header: "Figure", "Revision A (base)", "Revision B (derot)"
+   :widths: 44 28 28
+
+   "Sign-off verdict", "SIGNOFF PASS (30 checks)", "SIGNOFF PASS (30 checks)"
+   "Project's own checks", "all passed", "all passed"
+   "Worst setup slack (128 MHz, slow corner, 5% OCV)", "+0.085 ns", "+0.275 ns"
+   "Worst hold slack", "+0.043 ns", "+0.029 ns"
+   "Power at the workload (slow corner, 1.08 V, 125 C)", "77.61 mW", "81.64 mW"
+   "Static drop, VDD and VSS (limit 3%, slow corner)", "0.095% and 0.069%", "0.061% and 0.142%"
+   "Placed cells (estimate about 105,000)", "118,006", "126,035"
+   "Cells added and removed against release 1.0", "514 and 198", "406 and 238"
 
 .. csv-table:: Open items of release 1.1
    :header: "Item", "Figure", "Cause"
    :widths: 28 32 40
 
-   "Revision B in the one-call run, ``--release`` on both revisions, ``make handoff``", "revision B's sign-off in the one-call run had not ended; the others not run for release 1.1", "the one-call run on a clean clone came first, and the release bars compare its recorded figures"
-   "Nets routed again in the base block", "1,607 of the 118,809 nets differ from release 1.0, 1,026 of them moved by the router for the ECO's own nets", "the patch's and the closing round's cells went into the crowded control zone, where their nets could not be routed around held wires; every changed net is listed and timed on its own wires"
+   "One-call run on a clean clone, ``--release`` on both revisions, ``make handoff``", "not run with the reset change; both revisions signed off on the working build", "the reset change came after release 1.1's first one-call run, and the release bars compare the one-call run's recorded figures"
+   "Nets routed again", "2,172 nets differ from release 1.0 in the base block and 1,111 in revision B (frozen check)", "the patch's and the closing rounds' cells went into the crowded control zone, where their nets could not be routed around held wires; every changed net is listed and timed on its own wires"
    "Via resistance of the flow's extraction", "a tenth of the technology LEF's (2 ohm for 20 on Via1 to Via4)", "the platform's RC script sets it for estimates; the closing rounds set the LEF's values back, the timing views and release 1.0's flow do not, and the hand-off ships the sign-off's SPEF"
-   "Minimum reset length", "100 ns leaves 8.1 ns for two path delays; the base layout takes 4.87 ns with setup", "the crossing constraints bound each of the two paths at 7.8125 ns only; a constraint for them is to be written"
    "Release identity", "``ID`` reads as in release 1.0", "the fix changes no register; software cannot tell 1.1 from 1.0"
 
 
@@ -107,7 +122,9 @@ These hold for both revisions unless named.
   argument in the record Closure of both revisions.
 - The bench's runs took 50 s (A) and 43 s (B) together in the release run, over the 40 s that the sign-off
   advises; it notes this and passes.
-- Power is at the typical corner over a simulation without cell delays, so glitch power is not in it.
+- Release 1.0's power and static drop were measured at the typical corner (1.20 V, 25 C), and no slow-corner
+  figure of its layouts exists. Release 1.1's are at the slow corner. Power comes from a simulation without
+  cell delays, so glitch power is not in it.
 - The block holds no metal fill, and metal density was not checked. The SRAM macros are black boxes to DRC and
   LVS.
 - The Liberty views are written for the functional mode: ``scan_out`` has no arc, and scan shift is timed from

@@ -453,3 +453,43 @@ here by ``make run-pictures``.
      - n/a
      - 2.388
      - Release 1.1: functional ECO of release 1.0
+   * - release 1.1 with the reset change, base ECO, first try
+     - 64
+     - ECO routing session stopped on an unread violation box
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 80 in the first routing attempt
+     - n/a
+     - Release 1.1: reset state taken at clock edges
+   * - release 1.1 with the reset change, base ECO, second try
+     - 64
+     - closing rounds, one capacitance violation left (rebuffer9452, 0.34 pF on 0.30)
+     - +0.106 (flow)
+     - 0
+     - +0.177 (flow)
+     - n/a
+     - 0
+     - n/a
+     - Release 1.1: reset state taken at clock edges
+   * - release 1.1 with the reset change, base, working build of bf9413b
+     - 64
+     - sign-off: SIGNOFF PASS, own checks all pass
+     - +0.085
+     - 0
+     - +0.043
+     - n/a
+     - 0
+     - 2.204
+     - Release 1.1: reset state taken at clock edges
+   * - release 1.1 with the reset change, revision B, working build of bf9413b
+     - 64
+     - sign-off: SIGNOFF PASS, own checks all pass
+     - +0.275
+     - 0
+     - +0.029
+     - n/a
+     - 0
+     - 2.389
+     - Release 1.1: reset state taken at clock edges
