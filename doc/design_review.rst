@@ -49,7 +49,7 @@ Plan review
    * - L2
      - A replica load while ``rst_n`` is held low waits for an acknowledge from a core domain in reset, so ``apb_pready`` stays low and the host bus hangs.
      - high
-     - The core reset state is synchronized into the ``pclk`` domain. Core accesses during a core reset, and one already waiting when it asserts, complete at once with ``apb_pslverr``.
+     - The core reset state is synchronized into the ``pclk`` domain. Core accesses during a core reset, and one already waiting when it asserts, complete with ``apb_pslverr`` as soon as the APB domain sees the core reset, two or three ``pclk`` cycles after ``rst_n`` falls.
      - ``+test=resets`` (core reset alone in mid-traffic with an access waiting, an access in the first cycle after release), ``+case=core_reset``
      - passed: ``+test=resets`` and ``+case=core_reset`` in the sign-off's bench check
    * - L3
