@@ -7,8 +7,8 @@ the other's reset state. We put the fix into both signed-off
 layouts of release 1.0 as a functional ECO on their routed databases. Every
 cell of release 1.0 keeps its place, and the outline, pins and macros stay as
 they are. This note tells chip integration what changed and which views
-replace release 1.0's. Release 1.1 is not yet released: the Ketch-TSD release
-notes list what is still open, and the views below come with the release.
+replace release 1.0's. Release 1.1 is not yet released: its candidate is
+commit ``bf9413b``, and the Ketch-TSD release notes list what is still open.
 
 Function
 --------

@@ -25,12 +25,13 @@ Release 1.1 is not yet released. The ECO routes its own nets with every other wi
 can, and lists every net whose wiring changed, so the timing rounds time each net on parasitics of its own
 wires. Closing rounds then time every net on the sign-off's own extraction of the ECO'd layout, since the flow's
 extraction reads via-heavy nets fast (the platform's RC script gives each via a tenth of the technology LEF's
-resistance). On the working build at commit ``bf9413b`` both revisions gave ``SIGNOFF PASS`` with every project
-check passing. ``make signoff`` in one call on a clean clone, ``--release`` and ``make handoff`` follow. The
-records Release 1.1: functional ECO of release 1.0 and Release 1.1: reset state taken at clock edges hold the
-runs so far.
+resistance). Release 1.1's candidate is commit ``bf9413b``. ``make signoff SIGNOFF_FLAGS=--record`` in one call
+on a clean clone of it gave ``SIGNOFF PASS`` for both revisions with every project check passing, on layouts
+byte-identical to the working build's, ``--release`` passed on both revisions on that clone, and ``make
+handoff`` there built both hand-off folders. The records Release 1.1: functional ECO of release 1.0 and Release
+1.1: reset state taken at clock edges hold the runs.
 
-.. csv-table:: Revisions of release 1.1 on the working build (commit bf9413b), power and drop at the slow corner
+.. csv-table:: Revisions of release 1.1 (commit bf9413b, the same on the working build and the clean clone), power and drop at the slow corner
    :header: "Figure", "Revision A (base)", "Revision B (derot)"
    :widths: 44 28 28
 
@@ -47,7 +48,6 @@ runs so far.
    :header: "Item", "Figure", "Cause"
    :widths: 28 32 40
 
-   "One-call run on a clean clone, ``--release`` on both revisions, ``make handoff``", "not run with the reset change; both revisions signed off on the working build", "the reset change came after release 1.1's first one-call run, and the release bars compare the one-call run's recorded figures"
    "Nets routed again", "2,172 nets differ from release 1.0 in the base block and 1,111 in revision B (frozen check)", "the patch's and the closing rounds' cells went into the crowded control zone, where their nets could not be routed around held wires; every changed net is listed and timed on its own wires"
    "Via resistance of the flow's extraction", "a tenth of the technology LEF's (2 ohm for 20 on Via1 to Via4)", "the platform's RC script sets it for estimates; the closing rounds set the LEF's values back, the timing views and release 1.0's flow do not, and the hand-off ships the sign-off's SPEF"
    "Release identity", "``ID`` reads as in release 1.0", "the fix changes no register; software cannot tell 1.1 from 1.0"

@@ -130,9 +130,35 @@ control-to-bank nets that the closing round's router moved. The closing session 
 it times the nets that it routed again on the flow's extraction with the LEF's cut resistance. Power is lower
 than before only because it is now taken at the slow corner.
 
+One call on a clean clone
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in one call on a clean clone of commit ``bf9413b``, with an empty build
+folder and an empty HOME, took 102 minutes. It rebuilt both release 1.0 layouts byte
+for byte, built both ECO'd layouts with the same final DEFs as the working build (base ``045d00e5...``,
+revision B ``1a05530d...``), wrote the same ``runs/signoff.csv``, and ended::
+
+   base: SIGNOFF PASS ketch_tsd-base: 30 passed; not applicable: rebuilt, levels, faults, record; own checks failed: none
+   derot: SIGNOFF PASS ketch_tsd-derot: 30 passed; not applicable: rebuilt, levels, faults, record; own checks failed: none
+
+``.ci/run`` passed again on a clean clone of commit ``e99fb79`` (records and documents only after
+``bf9413b``) in 44 minutes with an empty HOME.
+
+Release bars and hand-off
+-------------------------
+
+On the same clone, ``signoff run signoff/ketch_tsd.toml --release`` passed on both revisions, one after the other
+(``SIGNOFF PASS ketch_tsd-base: 31 passed``, ``SIGNOFF PASS ketch_tsd-derot: 31 passed``, with the record
+comparison against the one-call run's ``runs/signoff.csv``), and ``make handoff`` built both folders::
+
+   handoff base: PASS, sign-off ketch_tsd-base PASS, WNS setup +0.0854 ns hold +0.0430 ns, TNS 0.0000 ns,
+     IR VDD 0.095% VSS 0.069%, DRC 0 counted (516 markers, 516 inside SRAMs), LVS pass, 33 files
+   handoff derot: PASS, sign-off ketch_tsd-derot PASS, WNS setup +0.2753 ns hold +0.0292 ns, TNS 0.0000 ns,
+     IR VDD 0.061% VSS 0.142%, DRC 0 counted (516 markers, 516 inside SRAMs), LVS pass, 33 files
+
 What was not run
 ----------------
 
-``--release`` and ``make handoff`` were not run with the reset change in this record. ``.ci/run`` passed on a clean
+The kit's extra DRC rules (``make extra-drc``) did not run on release 1.1's layouts. ``.ci/run`` passed on a clean
 clone of commit ``bf9413b`` in 44 minutes with an empty HOME; its base layout's final DEF (``045d00e5...``) is the
 working build's.

@@ -493,3 +493,23 @@ here by ``make run-pictures``.
      - 0
      - 2.389
      - Release 1.1: reset state taken at clock edges
+   * - release 1.1 with the reset change, make signoff in one call on a clean clone of bf9413b, base
+     - 64
+     - sign-off: SIGNOFF PASS, own checks all pass; then --release: SIGNOFF PASS
+     - +0.085
+     - 0
+     - +0.043
+     - n/a
+     - 0
+     - 2.204
+     - Release 1.1: reset state taken at clock edges
+   * - release 1.1 with the reset change, the same one-call run, revision B
+     - 64
+     - sign-off: SIGNOFF PASS, own checks all pass; then --release: SIGNOFF PASS
+     - +0.275
+     - 0
+     - +0.029
+     - n/a
+     - 0
+     - 2.389
+     - Release 1.1: reset state taken at clock edges
