@@ -91,3 +91,64 @@ check-read-gating:
 check-read-gating-derot: derot-rtl
 	@$(MAKE) --no-print-directory check-read-gating DESIGN_JSON=designs/ketch_tsd_derot.json GATING_CASE=workload_b \
 	  GATING_DIR=build/gating/derot
+
+# HANDSHAKE CROSSINGS
+# A monitor bound into the settings and memory access crossings records the held word when the APB side raises a
+# request, and compares the core's register with it after every take and the response with the answer that
+# raised the acknowledge. A settings set taken wrongly under an APB reset changes no port, because the reset
+# values are sent again afterwards, so only a look inside can see it. CROSSING_RTL takes the RTL files from
+# another folder, as GATING_RTL does.
+CROSSING_DIR ?= build/crossing
+CROSSING_RTL ?=
+CROSSING_BASE ?=
+CROSSING_TIMEOUT ?= 600
+CROSSING_MONITOR := tb/crossing/ketch_crossing_monitor.sv
+CROSSING_RTL_FILES = $(call bench_json,' '.join(d['files']))
+CROSSING_SOURCES = $(if $(CROSSING_RTL),$(addprefix $(CROSSING_RTL)/,$(notdir $(CROSSING_RTL_FILES))),$(CROSSING_RTL_FILES)) \
+  $(call bench_json,' '.join(d['bench']['files'])) $(CROSSING_MONITOR)
+CROSSING_RUNS = "$(strip +test=settings_resets $(CROSSING_BASE))" "$(strip +test=resets +seed=1 $(CROSSING_BASE))"
+
+.PHONY: check-crossings check-crossings-derot
+
+# Each run passes only if it exits 0 within CROSSING_TIMEOUT seconds and its last lines are BENCH PASS and then
+# CROSSING PASS for both crossings. The settings sweep must also show a take after an APB reset fell, or it
+# missed the cycles that it is there for. The bench is compiled without optimization, as for the read clock-gate
+# check.
+check-crossings:
+	@test -f $(DESIGN_JSON) || { echo "check-crossings: $(DESIGN_JSON) missing"; exit 1; }
+	@case "$(BENCH_TOP) $(BENCH_PERIOD) $(CROSSING_SOURCES)" in *BENCH_JSON_ERROR*) echo "check-crossings: $(DESIGN_JSON) unreadable"; exit 1;; esac
+	@for file in $(CROSSING_SOURCES) $(BENCH_MODELS) $(BENCH_SRAM_MODELS); do \
+	  test -f $$file || { echo "check-crossings: $$file missing"; exit 1; }; \
+	done
+	@mkdir -p $(CROSSING_DIR)
+	@rm -f $(CROSSING_DIR)/*.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top-module $(BENCH_TOP) --build-jobs $(BENCH_JOBS) -MAKEFLAGS OPT_FAST=-O0 -Mdir $(CROSSING_DIR)/obj -o Vketch_tsd_tb \
+	  $(CROSSING_SOURCES) $(BENCH_MODELS) $(BENCH_SRAM_MODELS) > $(CROSSING_DIR)/build.log 2>&1 \
+	  || { tail -30 $(CROSSING_DIR)/build.log; echo "check-crossings: build failed"; exit 1; }
+	@failed=0; \
+	for run in $(CROSSING_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_-]/_/g'); \
+	  log=$(CROSSING_DIR)/$$name.log; start=$$(date +%s.%N); \
+	  timeout $(CROSSING_TIMEOUT) $(CROSSING_DIR)/obj/Vketch_tsd_tb +verilator+quiet $$run +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 2 | tr '\n' '|'); \
+	  grep "^CROSSING" $$log | head -12; \
+	  covered=yes; \
+	  case "$$run" in *settings_resets*) echo "$$last" | grep -Eq "takes after them:.* [1-9]" || covered=no;; esac; \
+	  if [ $$status -eq 0 ] && [ $$covered = yes ] && ! grep -q "CROSSING FAIL\|BENCH FAIL" $$log \
+	    && echo "$$last" | grep -Eq "^BENCH PASS\|CROSSING PASS 2 crossings, [0-9]+ takes .*\|\$$"; then \
+	    printf "PASS  %-40s %6.1f s\n" "$$run" $$seconds; \
+	  else \
+	    printf "FAIL  %-40s %6.1f s  exit %d, take after a reset seen: %s (%s)\n" "$$run" $$seconds $$status $$covered $$log; \
+	    grep -m 5 "BENCH FAIL" $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "check-crossings: $$failed runs failed"; exit 1; }; \
+	echo "check-crossings: pass"
+
+check-crossings-derot: derot-rtl
+	@$(MAKE) --no-print-directory check-crossings DESIGN_JSON=designs/ketch_tsd_derot.json CROSSING_BASE=+base=single_b \
+	  CROSSING_DIR=build/crossing/derot

@@ -144,14 +144,31 @@ module ketch_tsd_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // A test can lengthen one low phase of pclk to move its edges against clk. The period may reach 23 ns.
+  real     pclk_stretch_ns;
+  realtime clk_rise_time;
+  realtime clk_measured_ns;
+
   initial begin
     pclk = 1'b0;
     wait (configured);
     #(pclk_offset_ns);
-    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_period_ns / 2.0) pclk = ~pclk;
+      if (!pclk && pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // The simulator rounds the half period to the picosecond, so phases use the period as simulated.
+  always @(posedge clk) begin
+    if (clk_rise_time > 0.0) clk_measured_ns = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
 
   // RESET TRACKING
   // Edges are counted as sampled, so "since_fall >= 3" marks the edges whose
@@ -1477,6 +1494,47 @@ module ketch_tsd_tb;
     end
   endtask
 
+  // A core reset falls at several points of a pclk cycle with the settings idle, and a STATUS read starts in each
+  // of the first pclk cycles after the fall. One of them has its select registered at the edge at which
+  // STATUS.CORE_RESET rises, and none may show the core in reset with no settings pending.
+  localparam int STATUS_READ_STARTS = 4;
+
+  task automatic sweep_status_over_core_reset();
+    real offsets [4];
+    logic [31:0] data;
+    bit error;
+    int in_reset;
+
+    offsets = '{0.3, 5.3, 10.3, 15.3};
+    in_reset = 0;
+    foreach (offsets[o]) begin
+      for (int start = 0; start < STATUS_READ_STARTS; start++) begin
+        wait_settings();
+        @(posedge pclk);
+        #(offsets[o]);
+        rst_n = 1'b0;
+        fork
+          begin
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+          end
+          begin
+            repeat (start) @(posedge pclk);
+            apb_read(ADDR_STATUS, data, error);
+          end
+        join
+        if (error) fail("STATUS read across a core reset refused with pslverr");
+        if ((data & STATUS_CORE_RESET) != 0) in_reset++;
+        if ((data & (STATUS_CORE_RESET | STATUS_SETTINGS_PENDING)) == STATUS_CORE_RESET)
+          fail($sformatf("STATUS reads 0x%08h, core in reset with no settings pending (rst_n fell %0.1f ns after a pclk edge, read started %0d pclk cycles later)",
+                         data, offsets[o], start));
+        wait_core_ready();
+      end
+    end
+    $display("STATUS across a core reset: %0d reads, %0d with CORE_RESET", $size(offsets) * STATUS_READ_STARTS, in_reset);
+    if (in_reset == 0) fail("no STATUS read across a core reset saw CORE_RESET");
+  endtask
+
   task automatic test_resets();
     start_base(1'b1);
 
@@ -1511,6 +1569,7 @@ module ketch_tsd_tb;
     sweep_resets_over_transfer();
     sweep_resets_over_settings();
     run_base_window(0);
+    sweep_status_over_core_reset();
   endtask
 
   // TEST: CORE RESET AT A PASS END
@@ -1874,11 +1933,107 @@ module ketch_tsd_tb;
     run_case(revision == 2 ? "settings_b" : "settings");
   endtask
 
+  // TEST: SETTINGS UNDER AN APB RESET
+  // A THRESHOLD write is cut by an APB reset that falls at one of SETTINGS_STEPS points, half a clk cycle apart,
+  // from 0.75 clk cycles before the edge at which the write completes. That edge is placed at several phases
+  // against clk, among them those at which it or one of the next three pclk edges meets a clk edge. The core's
+  // copy of the settings is not visible at the ports, so the crossing monitor judges each take.
+  localparam int SETTINGS_PHASES = 8;    // evenly spread phases, besides the coinciding ones
+  localparam int SETTINGS_STEPS  = 16;
+
+  function automatic longint to_ps(input realtime time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  // Lengthens three low phases of pclk so that the pclk edge AHEAD edges after the last of them comes
+  // phase_ps after a clk edge. Returns at the last lengthened edge.
+  task automatic align_pclk(input longint phase_ps, input int ahead);
+    longint period_ps;
+    longint edge_ps;
+    longint shift_ps;
+    @(posedge pclk);
+    period_ps = to_ps(clk_measured_ns);
+    edge_ps = to_ps($realtime) + (3 + ahead) * to_ps(pclk_period_ns);
+    shift_ps = (phase_ps - (edge_ps - to_ps(clk_rise_time))) % period_ps;
+    if (shift_ps < 0) shift_ps += period_ps;
+    for (int i = 0; i < 3; i++) begin
+      pclk_stretch_ns = (i < 2 ? shift_ps / 3 : shift_ps - 2 * (shift_ps / 3)) / 1000.0;
+      @(posedge pclk);
+    end
+  endtask
+
+  task automatic test_settings_resets();
+    longint period_ps;
+    longint phases [$];
+    logic [31:0] value;
+    logic [31:0] unused;
+    realtime aligned;
+    real offset;
+    real delay_ns;
+    int last_edge;
+    int trials;
+    bit error;
+    bit abandoned;
+
+    power_on();
+    read_identity();
+    period_ps = to_ps(clk_measured_ns);
+    for (int j = 0; j < 4; j++) phases.push_back(((-j * to_ps(pclk_period_ns)) % period_ps + period_ps) % period_ps);
+    for (int i = 0; i < SETTINGS_PHASES; i++) phases.push_back((2 * i + 1) * period_ps / (2 * SETTINGS_PHASES));
+
+    // The completing edge, counted from the alignment, depends on whether the simulator lets the bench's select
+    // reach the block at the edge that drives it, so a write without a reset measures it.
+    align_pclk(0, 0);
+    aligned = $realtime;
+    write_ok(ADDR_THRESHOLD, 32'h5A5A_0001);
+    last_edge = int'(($realtime - aligned) / pclk_period_ns);
+    expect_register(ADDR_THRESHOLD, 32'h5A5A_0001, "THRESHOLD");
+    wait_settings();
+
+    trials = 0;
+    foreach (phases[p]) begin
+      // a core access, so that the request crossing is judged in this test too
+      expect_register(ADDR_CORE_ACTIVE, 32'h0, "CORE_ACTIVE");
+      for (int step = 0; step < SETTINGS_STEPS; step++) begin
+        offset = step * 0.5 - 0.75;
+        value = {8'hA5, 8'(p), 8'(step), 8'h5A};
+        delay_ns = last_edge * pclk_period_ns + offset * clk_measured_ns - 0.2;
+        align_pclk(phases[p], last_edge);
+        fork
+          apb_transfer(1'b1, ADDR_THRESHOLD, value, unused, error, abandoned);
+          begin
+            #(delay_ns);
+            pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+          end
+        join
+        trials++;
+        if (abandoned != (offset < 0.0))
+          fail($sformatf("settings write with an APB reset %0.2f clk cycles after its completing edge %s", offset,
+                         abandoned ? "abandoned" : "answered"));
+        if (!abandoned && error) fail("settings write refused");
+        wait_settings();
+        expect_register(ADDR_THRESHOLD, 32'h0, "THRESHOLD after an APB reset");
+        expect_register(ADDR_PERIOD, 32'h1, "PERIOD after an APB reset");
+      end
+    end
+
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after the APB resets");
+    expect_register(ADDR_ACTIVE, 32'h0, "ACTIVE after the APB resets");
+    expect_register(ADDR_SHIFT, 32'h0, "SHIFT after the APB resets");
+    for (int n = 0; n < WINDOW_SAMPLES; n++) window_samples[n] = 32'h0;
+    expect_ignored_window(0, 0);
+    $display("settings writes cut by an APB reset: %0d, completing edge %0d pclk edges after the alignment, %0d phases against clk, resets from %0.2f to %0.2f clk cycles after it",
+             trials, last_edge, phases.size(), -0.75, (SETTINGS_STEPS - 1) * 0.5 - 0.75);
+  endtask
+
   // MAIN
   initial begin
     string name;
     int start;
     configured = 1'b0;
+    pclk_stretch_ns = 0.0;
+    clk_rise_time = 0.0;
+    clk_measured_ns = 0.0;
     failures = 0;
     cycle = 0;
     // Resets start high and fall in power_on, so that asynchronous resets see an edge.
@@ -1963,6 +2118,7 @@ module ketch_tsd_tb;
       "crossings": test_crossings();
       "drop_bursts": test_drop_bursts();
       "settings_arrival": test_settings_arrival();
+      "settings_resets": test_settings_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
