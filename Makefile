@@ -275,7 +275,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_VARIANT ?= base
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-outline check-strap-current check-no-topmetal2 check-clock-slew-limit scan-shift xprop equivalence \
-  check-read-gating check-reset-crossings
+  check-read-gating check-crossings check-reset-crossings
 signoff-revision: gds views
 	@mkdir -p $(BUILD_DIR)/signoff
 	@rm -f $(BUILD_DIR)/signoff/verdict_$(SIGNOFF_VARIANT).txt
@@ -292,7 +292,7 @@ signoff-revision: gds views
 
 # The continuous-integration checks, in order of cost. The placement checks run on release 1.0's base layout,
 # which the ECO starts from, and the layout checks on release 1.1's.
-ci: check-cases model-test check-lag-engines signoff-function synth check-sram-inputs check-reset-crossings start-placement-checks \
+ci: check-cases model-test check-lag-engines signoff-function check-crossings synth check-sram-inputs check-reset-crossings start-placement-checks \
   check-start-base check-layout check-outline gds check-no-topmetal2 check-clock-slew-limit netlist-checks
 
 .PHONY: start-placement-checks

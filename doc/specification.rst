@@ -699,11 +699,50 @@ Crossings
      - both
      - Two-flop synchronizer of the receiving clock, asserting and releasing at its edges
 
-The data registers of the handshakes have no reset and load only while
-request and acknowledge are both low. A reset of the sending domain during a
-transfer then cannot clear an address or data word that the other domain is
-still using. A replica write cut by an APB reset either completes with the
-words that were sent or does not happen, and no other word changes.
+The data registers of the handshakes have no reset. The APB side loads the
+settings word or the memory request only while no request is out, at the
+same edge at which it raises the request, and the word then stays as it is
+until the acknowledge has come and gone. A reset of the sending domain
+during a transfer therefore cannot clear an address or data word that the
+other domain is still using.
+
+The core sees an APB reset two or three ``clk`` cycles late and may take the
+request in flight until then, up to 23.4 ns after ``presetn`` falls (see
+Resets), while the APB domain's request and acknowledge synchronizer are
+cleared at once. Two rules keep the word whole over that time:
+
+- The load stays closed from the moment the APB domain enters reset until
+  the first ``pclk`` edge after it has left reset. The settings are then
+  loaded and sent again at the fourth ``pclk`` edge after ``presetn`` rises,
+  long after the core has stopped taking.
+- The load reads the request from a copy that the reset clears only at a
+  ``pclk`` edge. While a request is out, no reset can therefore raise the
+  enable of the load's clock gate between edges, which could load part of a
+  word or cut the clock gate's pulse while the core takes it. The request
+  that goes to the core falls at once, so that no request is raised at an
+  edge at which the reset may have cut the load.
+
+Between clock edges the reset can change the enable only while no request is
+out. A load cut there leaves a word that nobody takes and that is loaded
+again before the next request: the reset marks the settings to be sent
+again, and every memory request loads its own word. A settings set or a
+memory request is thus taken whole or not at all. A replica write cut by an
+APB reset either completes with the words that were sent or does not
+happen, and no other word changes.
+
+The response of a memory access is loaded at the core's answer, which needs a
+taken request, and the APB side uses it only on the synchronized acknowledge
+of that request. It does not change in between, because a new answer needs a
+new request. A core reset can cut the load of an answer, but it also clears
+the acknowledge, and the APB domain samples the ``rst_n`` pin itself, so it
+sees the core reset no later than any change of the acknowledge that the
+reset causes and then ignores the acknowledge.
+
+``STATUS.SETTINGS_PENDING`` is the settings' own state (a write not yet sent,
+or a request out) or the core reset as the APB domain sees it. The core
+reset is part of it because the APB domain marks the settings to be sent
+again only at the next ``pclk`` edge, and a read taken at that edge would
+otherwise show the core in reset with no settings pending.
 
 ``WINDOW_DONE`` and ``PERIOD_DONE`` are one-cycle pulses of the sequencer's
 last step for a window. They come closest when a window with an empty working

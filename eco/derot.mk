@@ -80,7 +80,8 @@ DEROT_ECO_RUNS = $(ECO_RUNS)
 DEROT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=designs/ketch_tsd_derot.json SYNTH_DIR=$(DEROT_DIR)/synth \
   FLOW_DIR=$(DEROT_DIR)/flow NETCHECK_DIR=$(DEROT_DIR)/netcheck OUTLINE_FLOORPLAN=$(OUTLINE_FLOORPLAN) \
   PIN_FILE=$(FLOW_DIR)/2_floorplan_pins.tcl SIGNOFF_VARIANT=derot THREADS=$(DEROT_THREADS) ECO_RUNS="$(DEROT_ECO_RUNS)" \
-  GATING_CASE=workload_b GATING_DIR=build/gating/derot ECO_START_FLOW=$(START_DIR)/derot/flow \
+  GATING_CASE=workload_b GATING_DIR=build/gating/derot CROSSING_BASE=+base=single_b CROSSING_DIR=build/crossing/derot \
+  ECO_START_FLOW=$(START_DIR)/derot/flow \
   ECO_START_PARASITICS=$(START_DIR)/signoff_derot ECO_START_TARGET=start-derot-parasitics ECO_CLOSE_CONFIG=close_derot
 
 .PHONY: derot-flow derot-layout derot-signoff

@@ -15,8 +15,10 @@ module ketch_cdc_bundle #(
   output logic [WIDTH-1:0] destination_data
 );
 
+  logic             running;             // source out of reset for at least one clock edge
   logic             dirty;
   logic             request;
+  logic             sent;                // request as seen by the load, changed only at clock edges
   logic             request_sync;
   logic             acknowledge;
   logic             acknowledge_sync;
@@ -27,18 +29,23 @@ module ketch_cdc_bundle #(
   logic [WIDTH-1:0] held_data;
 
   // SOURCE SIDE
-  // Data is loaded only while request and acknowledge are both low, so it is stable whenever the destination can sample it.
-  assign load = dirty & ~request & ~acknowledge_sync & ~hold;
+  // Data is loaded only while no request is out, so it is stable whenever the destination can take it. The
+  // destination sees a source reset a few of its cycles late and may still take the word meanwhile, so the load
+  // stays closed for the whole reset, and it reads the request from a copy that the reset clears only at a clock
+  // edge. A request cleared at once would open the clock gate between edges.
+  assign load = running & dirty & ~sent & ~acknowledge_sync & ~hold;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
-      dirty   <= 1'b1;
-      request <= 1'b0;
-    end else if (hold) begin
+      running <= 1'b0;
       dirty   <= 1'b1;
       request <= 1'b0;
     end else begin
-      if (load) begin
+      running <= 1'b1;
+      if (hold) begin
+        dirty   <= 1'b1;
+        request <= 1'b0;
+      end else if (load) begin
         dirty   <= update;
         request <= 1'b1;
       end else begin
@@ -52,7 +59,17 @@ module ketch_cdc_bundle #(
     end
   end
 
-  assign pending = dirty | request;
+  always_ff @(posedge source_clk) begin
+    if (!running | hold) begin
+      sent <= 1'b0;
+    end else if (load) begin
+      sent <= 1'b1;
+    end else if (acknowledge_sync) begin
+      sent <= 1'b0;
+    end
+  end
+
+  assign pending = dirty | request | hold;
 
   ketch_clock_gate u_load_gate (
     .clk         (source_clk),

@@ -21,7 +21,9 @@ module ketch_cdc_request #(
   input  logic [RESPONSE_WIDTH-1:0] answer_data
 );
 
+  logic                     running;     // source out of reset for at least one clock edge
   logic                     request;
+  logic                     sent;        // request as seen by the load, changed only at clock edges
   logic                     request_sync;
   logic                     acknowledge;
   logic                     acknowledge_sync;
@@ -33,17 +35,33 @@ module ketch_cdc_request #(
   logic [REQUEST_WIDTH-1:0] held_request;
 
   // SOURCE SIDE
-  assign load = start & ~request & ~acknowledge_sync;
+  // As in the settings crossing, the load reads the request from a copy that a source reset clears only at a
+  // clock edge, and stays closed for the whole reset, so that the destination never takes a changing request.
+  assign load = running & start & ~sent & ~acknowledge_sync;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
+      running <= 1'b0;
       request <= 1'b0;
-    end else if (abort) begin
-      request <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (abort) begin
+        request <= 1'b0;
+      end else if (load) begin
+        request <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge source_clk) begin
+    if (!running | abort) begin
+      sent <= 1'b0;
     end else if (load) begin
-      request <= 1'b1;
+      sent <= 1'b1;
     end else if (acknowledge_sync) begin
-      request <= 1'b0;
+      sent <= 1'b0;
     end
   end
 

@@ -48,13 +48,13 @@ reason = "Gray-coded counts, event toggles, the four-phase handshakes of the set
 scheme = "qualified"
 from = ["u_ctrl.u_settings_cdc.held_data"]
 to = ["u_ctrl.u_settings_cdc.destination_data"]
-reason = "settings are held from the request until the acknowledge, and the core loads them on the synchronized request"
+reason = "the settings word is loaded only while no request is out and never while the APB domain is in reset, so it is held from the request until the acknowledge and over an APB reset until the core has stopped taking, and the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_request_cdc.held_request"]
 to = ["u_ctrl.u_request_cdc.destination_request"]
-reason = "a memory request is held from the request until the acknowledge, and the core loads it on the synchronized request"
+reason = "a memory request is loaded only while no request is out and never while the APB domain is in reset, so it is held from the request until the acknowledge and over an APB reset until the core has stopped taking, and the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,10 +38,122 @@ diff -ruN a/rtl/ketch_apb_regs.sv b/rtl/ketch_apb_regs.sv
    always_ff @(posedge pclk or negedge presetn) begin
      if (!presetn) begin
        events <= '0;
+diff -ruN a/rtl/ketch_cdc_bundle.sv b/rtl/ketch_cdc_bundle.sv
+--- a/rtl/ketch_cdc_bundle.sv
++++ b/rtl/ketch_cdc_bundle.sv
+@@ -15,8 +15,10 @@
+   output logic [WIDTH-1:0] destination_data
+ );
+ 
++  logic             running;             // source out of reset for at least one clock edge
+   logic             dirty;
+   logic             request;
++  logic             sent;                // request as seen by the load, changed only at clock edges
+   logic             request_sync;
+   logic             acknowledge;
+   logic             acknowledge_sync;
+@@ -27,18 +29,23 @@
+   logic [WIDTH-1:0] held_data;
+ 
+   // SOURCE SIDE
+-  // Data is loaded only while request and acknowledge are both low, so it is stable whenever the destination can sample it.
+-  assign load = dirty & ~request & ~acknowledge_sync & ~hold;
++  // Data is loaded only while no request is out, so it is stable whenever the destination can take it. The
++  // destination sees a source reset a few of its cycles late and may still take the word meanwhile, so the load
++  // stays closed for the whole reset, and it reads the request from a copy that the reset clears only at a clock
++  // edge. A request cleared at once would open the clock gate between edges.
++  assign load = running & dirty & ~sent & ~acknowledge_sync & ~hold;
+ 
+   always_ff @(posedge source_clk or negedge source_rst_n) begin
+     if (!source_rst_n) begin
+-      dirty   <= 1'b1;
+-      request <= 1'b0;
+-    end else if (hold) begin
++      running <= 1'b0;
+       dirty   <= 1'b1;
+       request <= 1'b0;
+     end else begin
+-      if (load) begin
++      running <= 1'b1;
++      if (hold) begin
++        dirty   <= 1'b1;
++        request <= 1'b0;
++      end else if (load) begin
+         dirty   <= update;
+         request <= 1'b1;
+       end else begin
+@@ -52,7 +59,17 @@
+     end
+   end
+ 
+-  assign pending = dirty | request;
++  always_ff @(posedge source_clk) begin
++    if (!running | hold) begin
++      sent <= 1'b0;
++    end else if (load) begin
++      sent <= 1'b1;
++    end else if (acknowledge_sync) begin
++      sent <= 1'b0;
++    end
++  end
++
++  assign pending = dirty | request | hold;
+ 
+   ketch_clock_gate u_load_gate (
+     .clk         (source_clk),
 diff -ruN a/rtl/ketch_cdc_request.sv b/rtl/ketch_cdc_request.sv
 --- a/rtl/ketch_cdc_request.sv
 +++ b/rtl/ketch_cdc_request.sv
-@@ -89,7 +89,9 @@
+@@ -21,7 +21,9 @@
+   input  logic [RESPONSE_WIDTH-1:0] answer_data
+ );
+ 
++  logic                     running;     // source out of reset for at least one clock edge
+   logic                     request;
++  logic                     sent;        // request as seen by the load, changed only at clock edges
+   logic                     request_sync;
+   logic                     acknowledge;
+   logic                     acknowledge_sync;
+@@ -33,17 +35,33 @@
+   logic [REQUEST_WIDTH-1:0] held_request;
+ 
+   // SOURCE SIDE
+-  assign load = start & ~request & ~acknowledge_sync;
++  // As in the settings crossing, the load reads the request from a copy that a source reset clears only at a
++  // clock edge, and stays closed for the whole reset, so that the destination never takes a changing request.
++  assign load = running & start & ~sent & ~acknowledge_sync;
+ 
+   always_ff @(posedge source_clk or negedge source_rst_n) begin
+     if (!source_rst_n) begin
++      running <= 1'b0;
+       request <= 1'b0;
+-    end else if (abort) begin
+-      request <= 1'b0;
++    end else begin
++      running <= 1'b1;
++      if (abort) begin
++        request <= 1'b0;
++      end else if (load) begin
++        request <= 1'b1;
++      end else if (acknowledge_sync) begin
++        request <= 1'b0;
++      end
++    end
++  end
++
++  always_ff @(posedge source_clk) begin
++    if (!running | abort) begin
++      sent <= 1'b0;
+     end else if (load) begin
+-      request <= 1'b1;
++      sent <= 1'b1;
+     end else if (acknowledge_sync) begin
+-      request <= 1'b0;
++      sent <= 1'b0;
+     end
+   end
+ 
+@@ -89,7 +107,9 @@
          valid <= 1'b0;
        end
  
