@@ -5,6 +5,7 @@
 START_DIR := build/start
 START_RTL := $(START_DIR)/rtl
 FUNCTION_PATCH := eco/function/release_1_1.patch
+FUNCTION_FORCED := eco/function/release_1_1_forced.txt
 START_RECORD := eco/function/release_1_0.md5
 RELEASE_1_0 := 5ce480c
 
@@ -150,8 +151,9 @@ CLOSE_RUNS := func:slow func:fast shift:fast shift:slow
 .PHONY: function-eco
 function-eco: synth $(ECO_START_TARGET)
 	$(call stage,7_function,$(FLOW_DIR)/1_synth.sum $(ECO_START_FLOW)/8_final.sum $(ECO_START_FLOW)/8_final.v $(FLOW_SETUP) \
-	  flow/eco_function.tcl scripts/eco_patch.py scripts/netlist_cones.py $(ECO_ROUTE_FILES),$(FLOW_DIR)/7_function.odb,\
+	  flow/eco_function.tcl scripts/eco_patch.py scripts/netlist_cones.py $(FUNCTION_FORCED) $(ECO_ROUTE_FILES),$(FLOW_DIR)/7_function.odb,\
 	  $(PYTHON) scripts/eco_patch.py --start $(ECO_START_FLOW)/8_final.v --new $(NETLIST) --inserted-port scan_out \
+	    --force $(FUNCTION_FORCED) \
 	    $(addprefix --lef ,$(ECO_LEF)) \
 	    --liberty $(ECO_LIBERTY) --patch $(FLOW_DIR)/7_function.patch --report $(FLOW_DIR)/7_function_patch.rpt; \
 	  ECO_START=$(ECO_START_FLOW)/8_final.odb ECO_PATCH=$(FLOW_DIR)/7_function.patch \

@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--seeds", type=int, default=len(BIASES))
+    parser.add_argument("--force", help="file of endpoints taken as changed without comparison, one a line")
     parser.add_argument("--patch", required=True, help="patch for the layout session (Tcl lists)")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -161,7 +162,20 @@ def main():
                 changed.add(endpoint)
         start_values.append(start_simulator)
         new_values.append(new_simulator)
-    changed = sorted(changed)
+    # An endpoint whose change needs a leaf combination that the patterns cannot be expected to reach is named
+    # in the forced list, and the proof of the final netlist against the RTL shows whether one is missing.
+    forced = []
+    if arguments.force:
+        with open(arguments.force) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if len(words) != 1 or words[0] not in shared:
+                    raise SystemExit("eco_patch: forced endpoint %s is not an endpoint of both netlists" % line.strip())
+                forced.append(words[0])
+    forced = sorted(set(forced) - changed)
+    changed = sorted(changed | set(forced))
     added_registers = sorted(set(new_registers) - set(start_registers))
     removed_registers = sorted(set(start_registers) - set(new_registers))
     # A changed clear or set pin is connected to its new net like a data pin.
@@ -209,30 +223,65 @@ def main():
         for pin, nets in new.cells[new_registers[name]][1].items():
             if new.driver.get(nets[0]) == (new_registers[name], pin):
                 new_register_outputs.add(nets[0])
-    roots = [new_endpoints[endpoint] for endpoint in changed]
+    # In a forced endpoint's cone, the patterns that could not tell the old function from the new one cannot be
+    # trusted to find a layout net with the values of a net behind which the function changed. Such a net is
+    # tainted: it has no layout net with its values, or a net in its fan-in is tainted. It is taken from the new
+    # netlist, and the rest of the cone reuses the layout's nets as elsewhere.
+    taint = {}
+
+    def tainted(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in taint:
+                stack.pop()
+                continue
+            if net in new_register_outputs or new.leaf(net) is not None:
+                taint[net] = False
+                stack.pop()
+                continue
+            if layout_net(net) is None:
+                taint[net] = True
+                stack.pop()
+                continue
+            cell, pin = new.driver[net]
+            inputs = [nets[0] for input_pin, nets in new.cells[cell][1].items()
+                      if new.driver.get(nets[0]) != (cell, input_pin)]
+            waiting = [other for other in inputs if other not in taint]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            taint[net] = any(taint[other] for other in inputs)
+            stack.pop()
+        return taint[start]
+
+    roots = [new_endpoints[endpoint] for endpoint in changed if endpoint not in forced]
     roots += [new_endpoints[name + "/D"] for name in added_registers]
     cone = set()
     reused = {}
-    stack = list(roots)
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net in new_register_outputs:
-            continue
-        found = layout_net(net)
-        if found is not None:
-            reused[net] = found
-            continue
-        if new.leaf(net) is not None:
-            continue
-        cell, pin = new.driver[net]
-        cone.add(cell)
-        for input_pin, nets in new.cells[cell][1].items():
-            if new.driver.get(nets[0]) != (cell, input_pin):
-                stack.append(nets[0])
+    forced_nets = set()
+    for stack, reuse in (([new_endpoints[endpoint] for endpoint in forced], False), (roots, True)):
+        seen = set(forced_nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in new_register_outputs:
+                continue
+            found = layout_net(net) if reuse or not tainted(net) else None
+            if found is not None:
+                reused[net] = found
+                continue
+            if new.leaf(net) is not None:
+                continue
+            cell, pin = new.driver[net]
+            cone.add(cell)
+            if not reuse:
+                forced_nets.add(net)
+            for input_pin, nets in new.cells[cell][1].items():
+                if new.driver.get(nets[0]) != (cell, input_pin):
+                    stack.append(nets[0])
 
     def reference(net):
         """A net of the patch: a net of the start layout or a net made by the patch."""
@@ -298,9 +347,9 @@ def main():
 
     with open(arguments.report, "w") as handle:
         handle.write("endpoints compared %d, patterns %d\n" % (len(shared), arguments.seeds * PATTERN_BITS))
-        handle.write("changed endpoints %d\n" % len(changed))
+        handle.write("changed endpoints %d, %d of them forced\n" % (len(changed), len(forced)))
         for endpoint in changed:
-            handle.write("  changed %s\n" % endpoint)
+            handle.write("  changed %s%s\n" % (endpoint, " (forced)" if endpoint in forced else ""))
         handle.write("registers added %d\n" % len(added_registers))
         for name in added_registers:
             handle.write("  added %s\n" % name)
