@@ -81,8 +81,25 @@ proc route_held {nets cells tag} {
     set fh [open ${prefix}_drc.rpt]
     set violations [regexp -all -line {^violation type:} [read $fh]]
     close $fh
+
+    # A call that ends with a few violations left can be continued from its wires. Further calls are made while
+    # the count falls, at most two.
+    set calls 1
+    set last_violations [expr {$violations + 1}]
+    while {$violations > 0 && $violations < $last_violations && $calls < 3} {
+      incr calls
+      puts "eco_route: $tag left $violations violations; routing call $calls goes on from these wires"
+      set last_violations $violations
+      detailed_route -output_drc ${prefix}_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer
+      if {[llength [[block] getInsts]] != $cell_count} {
+        error "eco_route: the router added [expr {[llength [[block] getInsts]] - $cell_count}] cells, which no change list holds"
+      }
+      set fh [open ${prefix}_drc.rpt]
+      set violations [regexp -all -line {^violation type:} [read $fh]]
+      close $fh
+    }
     if {$violations > 0} {
-      error "eco_route: routing left $violations violations, listed in ${prefix}_drc.rpt"
+      error "eco_route: routing left $violations violations after $calls calls, listed in ${prefix}_drc.rpt"
     }
     write_def ${prefix}_routed.def
     puts [exec python3 scripts/def_wires.py --def ${prefix}_routed.def --nets ${prefix}_nets.txt \

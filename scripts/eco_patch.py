@@ -164,16 +164,23 @@ def main():
         new_values.append(new_simulator)
     # An endpoint whose change needs a leaf combination that the patterns cannot be expected to reach is named
     # in the forced list, and the proof of the final netlist against the RTL shows whether one is missing.
+    # Each line names the endpoint and the registers whose outputs reach it through the changed logic.
     forced = []
+    sources = set()
     if arguments.force:
         with open(arguments.force) as handle:
             for line in handle:
                 words = line.split("#", 1)[0].split()
                 if not words:
                     continue
-                if len(words) != 1 or words[0] not in shared:
-                    raise SystemExit("eco_patch: forced endpoint %s is not an endpoint of both netlists" % line.strip())
+                if len(words) < 2 or words[0] not in shared:
+                    raise SystemExit("eco_patch: forced line '%s' needs an endpoint of both netlists and a register"
+                                     % line.strip())
+                for register in words[1:]:
+                    if register not in new_registers:
+                        raise SystemExit("eco_patch: %s of a forced line is not a register of the new netlist" % register)
                 forced.append(words[0])
+                sources.update(words[1:])
     forced = sorted(set(forced) - changed)
     changed = sorted(changed | set(forced))
     added_registers = sorted(set(new_registers) - set(start_registers))
@@ -224,36 +231,33 @@ def main():
             if new.driver.get(nets[0]) == (new_registers[name], pin):
                 new_register_outputs.add(nets[0])
     # In a forced endpoint's cone, the patterns that could not tell the old function from the new one cannot be
-    # trusted to find a layout net with the values of a net behind which the function changed. Such a net is
-    # tainted: it has no layout net with its values, or a net in its fan-in is tainted. It is taken from the new
-    # netlist, and the rest of the cone reuses the layout's nets as elsewhere.
-    taint = {}
+    # trusted to find a layout net with the values of a net that depends on the changed logic. Such a net, one
+    # that a named source register reaches, is taken from the new netlist, and the rest of the cone reuses the
+    # layout's nets as elsewhere.
+    reached = {}
 
-    def tainted(start):
+    def from_source(start):
         stack = [start]
         while stack:
             net = stack[-1]
-            if net in taint:
+            if net in reached:
                 stack.pop()
                 continue
-            if net in new_register_outputs or new.leaf(net) is not None:
-                taint[net] = False
-                stack.pop()
-                continue
-            if layout_net(net) is None:
-                taint[net] = True
+            leaf = new.leaf(net)
+            if net in new_register_outputs or leaf is not None:
+                reached[net] = leaf is not None and leaf.startswith("cell:") and leaf[5:].rsplit("/", 1)[0] in sources
                 stack.pop()
                 continue
             cell, pin = new.driver[net]
             inputs = [nets[0] for input_pin, nets in new.cells[cell][1].items()
                       if new.driver.get(nets[0]) != (cell, input_pin)]
-            waiting = [other for other in inputs if other not in taint]
+            waiting = [other for other in inputs if other not in reached]
             if waiting:
                 stack.extend(waiting)
                 continue
-            taint[net] = any(taint[other] for other in inputs)
+            reached[net] = any(reached[other] for other in inputs)
             stack.pop()
-        return taint[start]
+        return reached[start]
 
     roots = [new_endpoints[endpoint] for endpoint in changed if endpoint not in forced]
     roots += [new_endpoints[name + "/D"] for name in added_registers]
@@ -269,7 +273,7 @@ def main():
             seen.add(net)
             if net in new_register_outputs:
                 continue
-            found = layout_net(net) if reuse or not tainted(net) else None
+            found = layout_net(net) if reuse or not from_source(net) else None
             if found is not None:
                 reused[net] = found
                 continue
