@@ -33,6 +33,9 @@ except = [
   "rebuffer19200",
   "rebuffer26548",
   "rebuffer35009",
+  "u_ctrl._03478_",
+  "u_ctrl._03568_",
+  "u_ctrl._03631_",
   "u_ctrl._03638_",
   "u_ctrl._03654_",
   "u_ctrl._03655_",
@@ -40,8 +43,14 @@ except = [
   "u_ctrl._03662_",
   "u_ctrl._03666_",
   "u_ctrl._04322_",
+  "u_ctrl._04360_",
   "u_ctrl._04361_",
-  "u_ctrl._04827_",
+  "u_ctrl._04823_",
+  "u_ctrl._04824_",
+  "u_ctrl._04825_",
+  "u_ctrl._04826_",
+  "u_ctrl._04831_",
+  "u_ctrl._04832_",
   "u_ctrl._04839_",
   "u_ctrl._04848_",
   "u_ctrl._04855_",
@@ -53,6 +62,9 @@ except = [
   "u_ctrl._04957_",
   "u_ctrl._04960_",
   "u_ctrl._04961_",
+  "u_ctrl._05361_",
+  "u_ctrl._05371_",
+  "u_ctrl._05372_",
   "u_ctrl._05419_",
   "u_ctrl._05422_",
   "u_ctrl._05423_",
@@ -132,6 +144,7 @@ except = [
   "u_ctrl._05509_",
   "u_ctrl._05510_",
   "u_ctrl._06095_",
+  "u_ctrl._06110_",
   "u_ctrl._06153_",
   "u_ctrl._06155_",
   "u_ctrl._06156_",
@@ -160,6 +173,8 @@ except = [
   "u_ctrl._06325_",
   "u_ctrl._06326_",
   "u_ctrl._06327_",
+  "u_ctrl._06404_",
+  "u_ctrl._06405_",
   "u_ctrl._06426_",
   "u_ctrl._06427_",
   "u_ctrl._06428_",
@@ -206,6 +221,10 @@ except = [
   "u_ctrl._06522_",
   "u_ctrl._06523_",
   "u_ctrl._06524_",
+  "u_ctrl._06847_",
+  "u_ctrl._06848_",
+  "u_ctrl._06882_",
+  "u_ctrl._06883_",
   "u_ctrl.u_window_dropped_event.toggle$_DFFE_PN0P_",
   "u_ctrl.u_window_dropped_event.toggle_seen$_DFF_PN0_",
   "u_ctrl.u_window_dropped_event.u_sync.q$_DFF_PN0_",

@@ -62,11 +62,15 @@ except = [
   "rebuffer19552",
   "rebuffer25021",
   "rebuffer9837",
-  "u_ctrl._05282_",
+  "u_ctrl._05373_",
+  "u_ctrl._05374_",
   "u_ctrl._05388_",
   "u_ctrl._05391_",
   "u_ctrl._05392_",
   "u_ctrl._05393_",
+  "u_ctrl._05463_",
+  "u_ctrl._05464_",
+  "u_ctrl._05465_",
   "u_ctrl._05569_",
   "u_ctrl._05579_",
   "u_ctrl._05583_",
@@ -90,7 +94,12 @@ except = [
   "u_ctrl._06393_",
   "u_ctrl._06394_",
   "u_ctrl._06425_",
+  "u_ctrl._07221_",
+  "u_ctrl._07222_",
+  "u_ctrl._07234_",
+  "u_ctrl._07235_",
   "u_ctrl._07244_",
+  "u_ctrl._07247_",
   "u_ctrl._07248_",
   "u_ctrl._07250_",
   "u_ctrl._07253_",
@@ -113,6 +122,11 @@ except = [
   "u_ctrl._07585_",
   "u_ctrl._07586_",
   "u_ctrl._07587_",
+  "u_ctrl._08290_",
+  "u_ctrl._08292_",
+  "u_ctrl._08293_",
+  "u_ctrl._08294_",
+  "u_ctrl._08303_",
   "u_ctrl._08306_",
   "u_ctrl._08307_",
   "u_ctrl._08310_",
@@ -151,6 +165,7 @@ except = [
   "u_ctrl._08350_",
   "u_ctrl._08352_",
   "u_ctrl._08353_",
+  "u_ctrl._08355_",
   "u_ctrl._09340_",
   "u_ctrl._09343_",
   "u_ctrl._09344_",
@@ -195,6 +210,8 @@ except = [
   "u_ctrl._09394_",
   "u_ctrl._09396_",
   "u_ctrl._09397_",
+  "u_ctrl._09643_",
+  "u_ctrl._09644_",
   "u_ctrl._09645_",
   "u_ctrl._09646_",
   "u_ctrl._09647_",
@@ -237,7 +254,11 @@ except = [
   "u_ctrl._09759_",
   "u_ctrl._09760_",
   "u_ctrl._09761_",
+  "u_ctrl._09800_",
+  "u_ctrl._09916_",
+  "u_ctrl._09917_",
   "u_ctrl._09950_",
+  "u_ctrl._09951_",
   "u_ctrl._09952_",
   "u_ctrl._09953_",
   "u_ctrl._09954_",
