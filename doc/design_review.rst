@@ -144,6 +144,22 @@ Reset and crossing review
      - Receivers are reloaded from the synchronized toggle without an event during and just after the other domain's reset, and the APB domain sees the core reset asynchronously, before any toggle can change.
      - ``+test=crossings``
      - passed: ``+test=crossings``
+   * - C6
+     - With the APB domain's reset taken by the core at ``clk`` edges, ``presetn`` falling a few ns after the settings request rises clears the request and reopens the load of the held settings word at once, while the core still takes the request for up to 23.4 ns. The core can take the word at the same ``pclk`` edge at which it is reloaded with the reset values, and load a mixture of the two sets, and a runt pulse of the load's clock gate can corrupt it further.
+     - high
+     - The load stays closed for the whole APB reset and reads the request from a copy that the reset clears only at a clock edge, in the settings and the memory request crossings alike (Ketch-TSD specification, section Crossings).
+     - ``make check-crossings`` (a monitor bound into both crossings checks every take against the word held at the request, under APB resets falling in each ``clk`` cycle after the request rises)
+     - failed on the RTL of commit ``bf9413b`` in both revisions (25 takes of the reset values or at a reload), passes on the fixed RTL in both
+   * - C7
+     - ``rst_n`` falls just after a ``pclk`` edge with the settings idle. A ``STATUS`` read whose select is registered at the edge at which the APB domain sees the core reset returns ``CORE_RESET`` 1 with ``SETTINGS_PENDING`` 0, because the settings are marked to be sent again only at that edge.
+     - low
+     - ``SETTINGS_PENDING`` includes the APB domain's view of the core reset.
+     - ``+test=resets`` (``STATUS`` reads started in each of the first ``pclk`` cycles after ``rst_n`` falls)
+     - failed on the RTL of commit ``bf9413b`` (``STATUS`` = 0x1 in four reads), passes on the fixed RTL and on both revisions' final netlists (the sign-off's gate-level bench)
+
+C6 and C7 were found on release 1.1's candidate (commit ``bf9413b``), C6 by a
+simulation of its RTL with APB resets across the settings handshake and C7 by
+reading, and both are fixed in release 1.1.
 
 Release 1.0 function review
 ---------------------------

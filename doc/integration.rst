@@ -14,7 +14,7 @@ the earlier sign-off runs of the same two layouts (records Closure of both revis
 B), from which the Liberty figures below were read; the release run's Liberty views have the same checksums.
 The Ketch-TSD release notes list what release 1.0 holds and what is open. The size, power and static drop
 figures, the strap currents and the scan chain lengths are release 1.1's, from the sign-off of both revisions on
-the working build at commit ``bf9413b``, with power and drop at the slow corner (1.08 V, 125 C), where the
+the working build at commit ``00fd3d8``, with power and drop at the slow corner (1.08 V, 125 C), where the
 specification holds every target. Release 1.1's ECO changes them (the Ketch-TSD release 1.1 ECO note);
 everything else here is release 1.0's until release 1.1 is released.
 
@@ -25,12 +25,12 @@ Size and power
    :header: "Figure", "Revision A", "Revision B"
    :widths: 50 25 25
 
-   "Cells after synthesis", "90,692", "100,104"
-   "Cells in the final layout", "118,006", "126,035"
-   "Flops, all of them scan flops", "19,758", "21,628"
-   "Standard-cell area", "2.204 mm2", "2.389 mm2"
-   "Utilization of the final layout (cells over core less macros)", "64.59%", "69.99%"
-   "Power at the workload, slow corner", "77.61 mW", "81.64 mW"
+   "Cells after synthesis", "91,001", "100,321"
+   "Cells in the final layout", "118,073", "126,292"
+   "Flops, all of them scan flops", "19,762", "21,632"
+   "Standard-cell area", "2.205 mm2", "2.391 mm2"
+   "Utilization of the final layout (cells over core less macros)", "64.62%", "70.07%"
+   "Power at the workload, slow corner", "77.62 mW", "81.72 mW"
 
 The cells in the final layout are the sign-off's placed-cell count, which holds every standard cell except the
 fill cells, with the antenna diodes (8 in revision A, 1 in revision B). The utilization is that of
@@ -262,8 +262,8 @@ capture is not checked.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and stays in one clock domain. Chains 0 to 30 hold the
 ``clk`` flops and chain 31 the ``pclk`` flops. Revision B's frequency registers and their crossing are on
-``pclk``, so its chain 31 is the longest, and loading a pattern takes 1,291 shift cycles in revision B against
-622 in revision A (1,278 and 621 in release 1.0, before release 1.1's ECO added 13 flops to chain 31 and
+``pclk``, so its chain 31 is the longest, and loading a pattern takes 1,295 shift cycles in revision B against
+623 in revision A (1,278 and 621 in release 1.0, before release 1.1's ECO added 17 flops to chain 31 and
 a few to the core chains). The lengths below are those of the chain lists written at stitching and again after the
 ECO from the routed netlist, which give each chain's
 first and last flop and come with the netlist. The scan shift simulation of each sign-off run traced the same
@@ -276,8 +276,8 @@ lengths in the routed netlist and passed through all 32 chains.
    0, ``clk``, 620, 655
    1, ``clk``, 620, 656
    2, ``clk``, 621, 656
-   3, ``clk``, 622, 657
-   4, ``clk``, 621, 659
+   3, ``clk``, 621, 656
+   4, ``clk``, 621, 660
    5, ``clk``, 620, 656
    6, ``clk``, 620, 656
    7, ``clk``, 620, 655
@@ -303,8 +303,8 @@ lengths in the routed netlist and passed through all 32 chains.
    27, ``clk``, 620, 656
    28, ``clk``, 621, 656
    29, ``clk``, 620, 656
-   30, ``clk``, 622, 656
-   31, ``pclk``, 523, "1,291"
+   30, ``clk``, 623, 656
+   31, ``pclk``, 527, "1,295"
 
 Power
 -----
@@ -334,9 +334,9 @@ at the workload's power at that corner. Under that assumption the block's own dr
 .. csv-table:: Static drop from the TopMetal1 pins
    :header: "Rail", "Revision A", "Revision B"
 
-   ``VDD``, 0.095% (1.02 mV), 0.061% (0.66 mV)
-   ``VSS``, 0.069% (0.75 mV), 0.142% (1.53 mV)
-   "Power, current per rail (slow corner)", "77.61 mW, 71.9 mA", "81.64 mW, 75.6 mA"
+   ``VDD``, 0.100% (1.09 mV), 0.062% (0.67 mV)
+   ``VSS``, 0.069% (0.75 mV), 0.144% (1.55 mV)
+   "Power, current per rail (slow corner)", "77.62 mW, 71.9 mA", "81.72 mW, 75.7 mA"
 
 The chip's own drop comes on top of the block's, because the drops of the two levels add. It holds the chip's
 grid down to the block's pins, its vias onto the straps, and the drop along each TopMetal1 strap between the
@@ -413,7 +413,7 @@ the placement. Seen from the chip, the revisions differ in these points:
 - The ``FREQ0`` to ``FREQ15`` registers are writable in revision B. In revision A they read 0 and ignore writes.
 - A transmitter pass takes 16,384 cycles in revision A and 16,448 in revision B at 64 lag engines, and a full
   16-transmitter sequence 17.66 ms and 17.73 ms (the workload figures of the two sign-off runs).
-- Loading a scan pattern takes 1,291 shift cycles in revision B and 623 in revision A.
+- Loading a scan pattern takes 1,295 shift cycles in revision B and 623 in revision A.
 - The Liberty views differ in their port timing (section Timing views).
 
 ``ID[15:8]`` gives the number of lag engines, 64 in both revisions.

@@ -9,7 +9,9 @@ Release 1.1 fixes two functional faults of release 1.0, findings R1 and R2 of th
 that was undone before the window being processed ended did not abandon the period. It also makes each clock
 domain take the other's reset state at its own clock edges: in release 1.0 an APB reset could make the core
 load half of a memory request or settings set, and a core reset could change the APB domain's transfer logic
-between ``pclk`` edges. The fix is in ``rtl/``,
+between ``pclk`` edges. The handshake crossings keep their held words whole over an APB reset, and
+``STATUS.SETTINGS_PENDING`` is 1 whenever ``STATUS.CORE_RESET`` is (findings C6 and C7, found on the first
+candidate of release 1.1). The fix is in ``rtl/``,
 and it goes into each revision's signed-off release 1.0 layout as a functional ECO on the routed database,
 with every cell of release 1.0 kept in its place. The Ketch-TSD release 1.1 ECO note tells chip integration
 what changed and which views replace release 1.0's. The interface and specification also state the worst
@@ -25,30 +27,31 @@ Release 1.1 is not yet released. The ECO routes its own nets with every other wi
 can, and lists every net whose wiring changed, so the timing rounds time each net on parasitics of its own
 wires. Closing rounds then time every net on the sign-off's own extraction of the ECO'd layout, since the flow's
 extraction reads via-heavy nets fast (the platform's RC script gives each via a tenth of the technology LEF's
-resistance). Release 1.1's candidate is commit ``bf9413b``. ``make signoff SIGNOFF_FLAGS=--record`` in one call
-on a clean clone of it gave ``SIGNOFF PASS`` for both revisions with every project check passing, on layouts
-byte-identical to the working build's, ``--release`` passed on both revisions on that clone, and ``make
-handoff`` there built both hand-off folders. The records Release 1.1: functional ECO of release 1.0 and Release
-1.1: reset state taken at clock edges hold the runs.
+resistance). Release 1.1's candidate is commit ``00fd3d8``. On its working build both release 1.0 layouts were
+rebuilt byte for byte, and ``make signoff-revision SIGNOFF_FLAGS=--record`` and ``make derot-signoff
+SIGNOFF_FLAGS=--record`` gave ``SIGNOFF PASS`` for both revisions with every project check passing. The
+one-call ``make signoff`` on a clean clone, ``--release`` and ``make handoff`` ran on the first candidate,
+``bf9413b``, and have not run on ``00fd3d8``. The records Release 1.1: functional ECO of release 1.0, Release
+1.1: reset state taken at clock edges, and Release 1.1: held words kept over an APB reset hold the runs.
 
-.. csv-table:: Revisions of release 1.1 (commit bf9413b, the same on the working build and the clean clone), power and drop at the slow corner
+.. csv-table:: Revisions of release 1.1 (working build at commit 00fd3d8), power and drop at the slow corner
    :header: "Figure", "Revision A (base)", "Revision B (derot)"
    :widths: 44 28 28
 
    "Sign-off verdict", "SIGNOFF PASS (30 checks)", "SIGNOFF PASS (30 checks)"
    "Project's own checks", "all passed", "all passed"
-   "Worst setup slack (128 MHz, slow corner, 5% OCV)", "+0.085 ns", "+0.275 ns"
-   "Worst hold slack", "+0.043 ns", "+0.029 ns"
-   "Power at the workload (slow corner, 1.08 V, 125 C)", "77.61 mW", "81.64 mW"
-   "Static drop, VDD and VSS (limit 3%, slow corner)", "0.095% and 0.069%", "0.061% and 0.142%"
-   "Placed cells (estimate about 105,000)", "118,006", "126,035"
-   "Cells added and removed against release 1.0", "514 and 198", "406 and 238"
+   "Worst setup slack (128 MHz, slow corner, 5% OCV)", "+0.151 ns", "+0.188 ns"
+   "Worst hold slack", "+0.033 ns", "+0.031 ns"
+   "Power at the workload (slow corner, 1.08 V, 125 C)", "77.62 mW", "81.72 mW"
+   "Static drop, VDD and VSS (limit 3%, slow corner)", "0.100% and 0.069%", "0.062% and 0.144%"
+   "Placed cells (estimate about 105,000)", "118,073", "126,292"
+   "Cells added and removed against release 1.0", "600 and 217", "684 and 259"
 
 .. csv-table:: Open items of release 1.1
    :header: "Item", "Figure", "Cause"
    :widths: 28 32 40
 
-   "Nets routed again", "2,172 nets differ from release 1.0 in the base block and 1,111 in revision B (frozen check)", "the patch's and the closing rounds' cells went into the crowded control zone, where their nets could not be routed around held wires; every changed net is listed and timed on its own wires"
+   "Nets routed again", "2,327 nets differ from release 1.0 in the base block and 1,792 in revision B (frozen check)", "the patch's and the closing rounds' cells went into the crowded control zone, where their nets could not be routed around held wires; every changed net is listed and timed on its own wires"
    "Via resistance of the flow's extraction", "a tenth of the technology LEF's (2 ohm for 20 on Via1 to Via4)", "the platform's RC script sets it for estimates; the closing rounds set the LEF's values back, the timing views and release 1.0's flow do not, and the hand-off ships the sign-off's SPEF"
    "Release identity", "``ID`` reads as in release 1.0", "the fix changes no register; software cannot tell 1.1 from 1.0"
 

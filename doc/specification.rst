@@ -587,9 +587,9 @@ Two bounds follow from the pins and the clocks. The constraints bound the
 delay of each reset pin to every register that it reaches at one core
 period, 7.8125 ns (``set_max_delay`` from the reset ports), and ``pclk`` has a
 period of 20 ns to 23 ns (Ketch-TSD interface, section Ports). On the base
-block's release 1.1 layout (working build at commit ``bf9413b``, ``make
+block's release 1.1 layout (working build at commit ``00fd3d8``, ``make
 probe-reset-paths`` on the sign-off's slow extraction) ``presetn`` reaches the
-core's synchronizer in 0.79 ns and ``rst_n`` the APB domain's in 1.31 ns.
+core's synchronizer in 0.79 ns and ``rst_n`` the APB domain's in 1.42 ns.
 
 The APB domain sees the core reset two or three ``pclk`` edges after the pin
 has reached its synchronizer, so at most 7.8125 + 2 x 23 = 53.8 ns after

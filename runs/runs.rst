@@ -513,3 +513,43 @@ here by ``make run-pictures``.
      - 0
      - 2.389
      - Release 1.1: reset state taken at clock edges
+   * - release 1.1 with the crossing fix, first ECO, revision B, working build
+     - 64
+     - sign-off: SIGNOFF FAIL (equiv, rtl, gatesim: ``u_ctrl.u_apb.apb_prdata[1]`` kept its release 1.0 fan-in)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - Release 1.1: held words kept over an APB reset
+   * - release 1.1 with the crossing fix, forced endpoint with its whole fan-in rebuilt, base
+     - 64
+     - ECO route: 9 violations left at accumulator bank 2's south-east corner, a second call 18 to 28; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9
+     - n/a
+     - Release 1.1: held words kept over an APB reset
+   * - release 1.1 with the crossing fix, base, working build of 00fd3d8
+     - 64
+     - sign-off: SIGNOFF PASS, own checks all pass
+     - +0.151
+     - 0
+     - +0.033
+     - n/a
+     - 0
+     - 2.205
+     - Release 1.1: held words kept over an APB reset
+   * - release 1.1 with the crossing fix, revision B, working build of 00fd3d8
+     - 64
+     - sign-off: SIGNOFF PASS, own checks all pass
+     - +0.188
+     - 0
+     - +0.031
+     - n/a
+     - 0
+     - 2.391
+     - Release 1.1: held words kept over an APB reset
