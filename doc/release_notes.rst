@@ -29,9 +29,9 @@ wires. Closing rounds then time every net on the sign-off's own extraction of th
 extraction reads via-heavy nets fast (the platform's RC script gives each via a tenth of the technology LEF's
 resistance). Release 1.1's candidate is commit ``00fd3d8``. On its working build both release 1.0 layouts were
 rebuilt byte for byte, and ``make signoff-revision SIGNOFF_FLAGS=--record`` and ``make derot-signoff
-SIGNOFF_FLAGS=--record`` gave ``SIGNOFF PASS`` for both revisions with every project check passing. The
-one-call ``make signoff`` on a clean clone, ``--release`` and ``make handoff`` ran on the first candidate,
-``bf9413b``, and have not run on ``00fd3d8``. The records Release 1.1: functional ECO of release 1.0, Release
+SIGNOFF_FLAGS=--record`` gave ``SIGNOFF PASS`` for both revisions with every project check passing,
+``--release`` then passed on both, and ``make handoff`` built both hand-off folders. The one-call ``make
+signoff`` on a clean clone ran on the first candidate, ``bf9413b``, and has not run on ``00fd3d8``. The records Release 1.1: functional ECO of release 1.0, Release
 1.1: reset state taken at clock edges, and Release 1.1: held words kept over an APB reset hold the runs.
 
 .. csv-table:: Revisions of release 1.1 (working build at commit 00fd3d8), power and drop at the slow corner

@@ -553,3 +553,13 @@ here by ``make run-pictures``.
      - 0
      - 2.391
      - Release 1.1: held words kept over an APB reset
+   * - release 1.1 with the crossing fix, --release on the working build of 00fd3d8, both revisions
+     - 64
+     - sign-off --release: SIGNOFF PASS (31 checks each), own checks all pass
+     - +0.151 / +0.188
+     - 0
+     - +0.033 / +0.031
+     - n/a
+     - 0
+     - 2.205 / 2.391
+     - Release 1.1: held words kept over an APB reset

@@ -111,8 +111,11 @@ domain's (1.31 ns on the first candidate).
 What was not run
 ----------------
 
-- ``make signoff`` in one call on a clean clone, ``--release`` and ``make handoff`` were not run on this
-  candidate; they ran on the first candidate, ``bf9413b``.
+- ``make signoff`` in one call on a clean clone was not run on this candidate; it ran on the first candidate,
+  ``bf9413b``. On the working build ``--release`` passed on both revisions (31 checks each) and ``make
+  handoff`` built both folders (33 files each). ``.ci/run`` passed on a clean clone of ``00fd3d8`` in 84
+  minutes with an empty HOME, with the base layout's final DEF equal to the working build's
+  (``b6e498da...``).
 - The kit's extra DRC rules have not run on either release 1.1 layout.
 - The memory request crossing's change has no failing simulation: its load was already closed during an APB
   reset, and what the change removes is a race between asynchronous clears at the reset's edge.
